@@ -11,7 +11,8 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth platform floorplan pdn scan place image cts route final signoff model test early check ci FORCE
+.PHONY: all synth platform floorplan pdn scan place image cts route final signoff signoff-run own-checks \
+  own-floorplan own-conformance route-image model test early check ci FORCE
 all: place
 
 # STAGE STAMPS
@@ -136,12 +137,13 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sum
 	$(OPENROAD) -log $(LOGS)/route.log flow/stages/route.tcl
 
 # FINAL
-# Fill, the final database and DEF, the GDS with the platform's layer map,
-# the conformance figures and the clock-pin slew at the typical corner.
+# Fill, the final database and DEF, and the GDS with the platform's layer map.
 CONFORMANCE_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib* \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-final: $(BUILD)/final.gds $(REPORTS)/conformance.rpt $(REPORTS)/clock_slew.rpt $(REPORTS)/route.png
+final: $(BUILD)/final.gds
+
+route-image: $(REPORTS)/route.png
 
 $(STAMPS)/final.sum: $(BUILD)/6_route.odb FORCE
 	$(call stamp,$(BUILD)/6_route.odb flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/stages/final.tcl,)
@@ -167,11 +169,39 @@ $(REPORTS)/clock_slew.rpt: $(BUILD)/7_final.odb flow/scripts/clock_slew.tcl
 $(REPORTS)/route.png: $(BUILD)/6_route.odb flow/stages/route_image.tcl
 	xvfb-run -a $(OPENROAD) -log $(LOGS)/route_image.log flow/stages/route_image.tcl
 
-# LATER STAGES
-# Not written yet: it says what it will do and fails.
+# SIGN-OFF
+# Every stage to the GDS, then the sign-off command in both modes at every
+# corner, then the project's own checks. Each part is a make of its own, so
+# the own checks still run and report when the command finds a miss, and the
+# target fails when either fails.
+SIGNOFF_OUT := build/signoff/balta_frm
+
 signoff:
-	@echo "signoff: not written yet; will rebuild from a clean checkout to GDS and run signoff run signoff/balta_frm.toml"
-	@exit 1
+	$(MAKE) final
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) route-image || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run signoff/balta_frm.toml --out $(SIGNOFF_OUT) -j 8
+
+# The project's own checks on the final database, each run whatever the
+# others gave; the target fails if any of them fails.
+OWN_CHECKS := own-floorplan own-conformance
+
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; done; \
+	exit $$status
+
+own-floorplan: $(BUILD)/7_final.odb
+	DB=$(BUILD)/7_final.odb START_DB=$(BUILD)/1_floorplan.odb CONFIG=flow/config.mk \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PIN_DIR=flow/pins \
+	  $(OPENROAD) -log $(LOGS)/own_floorplan.log scripts/check_floorplan.tcl
+
+own-conformance: $(REPORTS)/conformance.rpt
 
 # CHECKS
 model:

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/balta_frm/synth.v"
-odb = "build/balta_frm/final.odb"
+odb = "build/balta_frm/7_final.odb"
 gds = "build/balta_frm/final.gds"
 
 # MODES

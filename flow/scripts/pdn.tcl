@@ -74,6 +74,27 @@ proc cut_row {low high pitch} {
   return $cuts
 }
 
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend banks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc over_bank {strap} {
+  global banks
+  lassign $strap x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2}]
+  foreach bank $banks {
+    lassign $bank bx1 by1 bx2 by2
+    if {$x > $bx1 && $x < $bx2 && $y1 < $by2 && $y2 > $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set straps_m5 {}
@@ -100,7 +121,16 @@ foreach net_name {VDD VSS} {
   foreach strap5 $straps_m5 {
     lassign $strap5 ax1 ay1 ax2 ay2
     set strap_stacks 0
-    foreach strap8 $straps_m8 {
+    set crossings [lsort -integer -index 1 [lmap strap8 $straps_m8 {
+      expr {[lindex $strap8 0] < $ax2 && [lindex $strap8 2] > $ax1 && [lindex $strap8 1] < $ay2 && [lindex $strap8 3] > $ay1 ? $strap8 : [continue]}
+    }]]
+    # Over a bank, M6 is the only free horizontal layer. Its straps carry a
+    # few milliamps, so they stack only at their two end crossings and
+    # leave the M6 tracks in between to the buses that cross the rows.
+    if {[over_bank $strap5] && [llength $crossings] > 2} {
+      set crossings [list [lindex $crossings 0] [lindex $crossings end]]
+    }
+    foreach strap8 $crossings {
       lassign $strap8 bx1 by1 bx2 by2
       set x1 [expr {max($ax1, $bx1)}]
       set x2 [expr {min($ax2, $bx2)}]

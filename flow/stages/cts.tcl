@@ -42,11 +42,12 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # SRAMS ON THE REGISTER TREE
-# Each bank gets a leaf buffer of its own, standing beside the nearest leaf
-# buffer of ungated registers and fed from the same net, so the bank is
-# clocked at the level of the registers. The registers nearest a bank are
-# mostly behind clock gates, whose leaves it must not share. The long wire
-# to the bank hangs on its own strong buffer, never on the shared net above.
+# Each bank is fed from beside the nearest leaf buffer of ungated registers,
+# because the registers nearest a bank are mostly behind clock gates, whose
+# leaves it must not share. The way to the pin gets a buffer every 40 um,
+# and the chain taps the tree as many buffer levels above that leaf as it
+# adds, so the bank is clocked with the registers and its 50 ps input hold
+# is not paid for by a late clock.
 proc ungated_clock {net} {
   while {$net ne "NULL"} {
     if {[$net getName] eq "clk"} {
@@ -61,6 +62,17 @@ proc ungated_clock {net} {
   return 0
 }
 
+proc tree_net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [list $net $level]
+}
+
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -70,6 +82,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set chain_step [ord::microns_to_dbu 40.0]
+set chain_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set index 0
 foreach bank $banks {
   set pin [$bank findITerm clk]
@@ -83,17 +97,22 @@ foreach bank $banks {
     }
   }
   lassign $best distance leaf
-  set name sram_clock_$index
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set count [expr {max(1, ($distance + $chain_step - 1) / $chain_step)}]
+  lassign [tree_net_above [[$leaf findITerm A] getNet] [expr {$count - 1}]] net levels
+  for {set step 0} {$step < $count} {incr step} {
+    set name sram_clock_${index}_$step
+    set buffer [odb::dbInst_create $block $chain_master $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$leaf_x + ($x - $leaf_x) * $step / $count}] [expr {$leaf_y + ($y - $leaf_y) * $step / $count}]
+    $buffer setPlacementStatus PLACED
+  }
   $pin connect $net
-  $buffer setLocation {*}[$leaf getLocation]
-  $buffer setPlacementStatus PLACED
-  utl::report [format "%s/clk on %s beside %s, %.1f um away" \
-    [$bank getName] $name [$leaf getName] [ord::dbu_to_microns $distance]]
+  utl::report [format "%s/clk beside %s, %.1f um away: %d buffers, tapped %d levels above the leaf" \
+    [$bank getName] [$leaf getName] [ord::dbu_to_microns $distance] $count [expr {$levels + 1}]]
   incr index
 }
 
@@ -107,7 +126,9 @@ report_stage_figures cts_built
 
 # TIMING REPAIR
 # The hold margin covers the step from placement estimates to extracted
-# wires.
+# wires. The hold buffers (HB*xp67) may be used here, since each of them
+# gives the delay of several plain buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_setup_and_hold 5 15 100 200
 
 # LEGALIZATION

@@ -15,12 +15,11 @@ source $platform_dir/restrict/clock_rules.tcl
 apply_clock_trunk_rule
 
 # CAPACITY
-# M6 and M7 already lose one track in four to the reserved obstructions and
-# more to the grid's stack pads, so they keep almost all of what is left.
-# At 0.25 there as well, the first global route overflowed on M6 over the
-# macro rows, where horizontal wires have no other layer.
+# M6 and M7 already lose one track in four to the reserved obstructions, so
+# they keep all that is left. With 0.05 there, three overflow iterations on
+# the first tree left 69 overflows on M6 over RX bank 0, and none without.
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.05
+set_global_routing_layer_adjustment M6-M7 0.0
 
 # Returns the total overflow of the last congestion table in a log.
 proc route_overflow {log} {

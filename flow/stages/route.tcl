@@ -1,5 +1,9 @@
 source flow/scripts/corners.tcl
 source flow/scripts/stage_figures.tcl
+
+# The detailed router is the one step that gains from more threads.
+set_thread_count 12
+
 read_db $build_dir/6_grt.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
