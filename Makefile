@@ -11,8 +11,8 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth platform floorplan pdn scan place image cts route final signoff signoff-run own-checks \
-  own-floorplan own-conformance route-image model test early check ci FORCE
+.PHONY: all synth platform floorplan pdn scan place image cts route eco final signoff signoff-run own-checks \
+  own-floorplan own-conformance own-slvt own-clock-slew route-image model test early check ci FORCE
 all: place
 
 # STAGE STAMPS
@@ -130,11 +130,23 @@ $(BUILD)/6_grt.odb: $(STAMPS)/global_route.sum
 	$(OPENROAD) -log $(LOGS)/global_route.log flow/stages/global_route.tcl
 
 $(STAMPS)/route.sum: $(BUILD)/6_grt.odb FORCE
-	$(call stamp,$(BUILD)/6_grt.odb flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/stages/route.tcl,)
+	$(call stamp,$(BUILD)/6_grt.odb flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/extract.tcl flow/stages/route.tcl,)
 
 $(BUILD)/6_route.odb: $(STAMPS)/route.sum
 	rm -f $@
 	$(OPENROAD) -log $(LOGS)/route.log flow/stages/route.tcl
+
+# ECO
+# Timing repair on the extracted routed design, with only the changed nets
+# routed again.
+eco: $(BUILD)/6_eco.odb
+
+$(STAMPS)/eco.sum: $(BUILD)/6_route.odb FORCE
+	$(call stamp,$(BUILD)/6_route.odb flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/scripts/mend_hold.tcl flow/scripts/extract.tcl flow/stages/eco.tcl constraints/func.sdc,)
+
+$(BUILD)/6_eco.odb: $(STAMPS)/eco.sum
+	rm -f $@
+	$(OPENROAD) -log $(LOGS)/eco.log flow/stages/eco.tcl
 
 # FINAL
 # Fill, the final database and DEF, and the GDS with the platform's layer map.
@@ -145,8 +157,8 @@ final: $(BUILD)/final.gds
 
 route-image: $(REPORTS)/route.png
 
-$(STAMPS)/final.sum: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$(BUILD)/6_route.odb flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/stages/final.tcl,)
+$(STAMPS)/final.sum: $(BUILD)/6_eco.odb FORCE
+	$(call stamp,$(BUILD)/6_eco.odb flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/extract.tcl flow/stages/final.tcl,)
 
 $(BUILD)/7_final.odb: $(STAMPS)/final.sum
 	rm -f $@
@@ -161,12 +173,7 @@ $(REPORTS)/conformance.rpt: $(BUILD)/7_final.odb scripts/check_conformance.tcl
 	  $(OPENROAD) scripts/check_conformance.tcl > $@.new
 	mv $@.new $@
 
-$(REPORTS)/clock_slew.rpt: $(BUILD)/7_final.odb flow/scripts/clock_slew.tcl
-	DB=$(BUILD)/7_final.odb CORNER=tt CLOCK_SLEW_LIMIT_PS=60 \
-	  $(OPENROAD) -log $(LOGS)/clock_slew.log flow/scripts/clock_slew.tcl > $@.new
-	mv $@.new $@
-
-$(REPORTS)/route.png: $(BUILD)/6_route.odb flow/stages/route_image.tcl
+$(REPORTS)/route.png: $(BUILD)/7_final.odb flow/stages/route_image.tcl
 	xvfb-run -a $(OPENROAD) -log $(LOGS)/route_image.log flow/stages/route_image.tcl
 
 # SIGN-OFF
@@ -189,7 +196,7 @@ signoff-run:
 
 # The project's own checks on the final database, each run whatever the
 # others gave; the target fails if any of them fails.
-OWN_CHECKS := own-floorplan own-conformance
+OWN_CHECKS := own-floorplan own-conformance own-slvt own-clock-slew
 
 own-checks:
 	status=0; \
@@ -202,6 +209,12 @@ own-floorplan: $(BUILD)/7_final.odb
 	  $(OPENROAD) -log $(LOGS)/own_floorplan.log scripts/check_floorplan.tcl
 
 own-conformance: $(REPORTS)/conformance.rpt
+
+own-slvt: $(BUILD)/7_final.odb
+	DB=$(BUILD)/7_final.odb $(OPENROAD) -log $(LOGS)/own_slvt.log scripts/check_slvt.tcl
+
+own-clock-slew: $(BUILD)/7_final.odb
+	DB=$(BUILD)/7_final.odb THREADS=$(THREADS) $(OPENROAD) -log $(LOGS)/own_clock_slew.log scripts/check_clock_slew.tcl
 
 # CHECKS
 model:

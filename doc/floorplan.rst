@@ -173,8 +173,17 @@ Tracks 1 and 3 lie 0.128 um apart, so V6 and V7 cuts on neighbouring pads
 keep 0.096 um, above the kit's 0.045 um, and no pad reaches a reserved track.
 A crossing too narrow to hold a pad is left out. Every M5 strap must reach
 at least one stack, or the grid script stops. The M8 to M9 arrays use a cut
-pitch of 0.114 um. On the first netlist the grid has 1,133 stacks on VDD and
-1,113 on VSS.
+pitch of 0.114 um.
+
+Over a bank, M6 is the only free horizontal layer, and the buses from the
+lanes to the channels of banks 1 to 3 cross there. A stack blocks two of
+the three free M6 tracks in every group under its M8 strap, so a bank's M5
+straps stack only at their first and last M8 crossing. A bank draws a few
+milliamps, which two stacks a strap carry easily. On the first sixteen-carrier
+tree, three overflow iterations of the global router left 205 overflows
+(175 on M6, over and beside RX bank 0) with a stack at every crossing, 69
+with the thinned stacks, and none once M6 and M7 also kept their full
+capacity. The grid then has 877 stacks on VDD and 857 on VSS.
 
 Static drop
 -----------

@@ -280,6 +280,7 @@ if {$unplaced > 0 && [llength $qualifying] == 0} {
 # and clock gates. A net that reaches a register clock pin or a macro is a leaf;
 # the others lie above the final stage and must run on M6 and M7. Wiring within
 # one micron of a pin is the access to that pin and is counted apart.
+source flow/scripts/clock_network.tcl
 set clock_nets {}
 set routed_clock 0
 foreach port {clk ring_clk} {
@@ -311,46 +312,15 @@ if {$routed_clock == 0} {
   set trunk_lower 0
   set trunk_access 0
   set leaf_upper 0
-  set seen {}
-  set queue $clock_nets
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set leaf 0
+  set network [clock_network $clock_nets]
+  foreach name [dict get $network unmodeled] {
+    miss "no timing model for $name"
+  }
+  foreach entry [dict get $network nets] {
+    lassign $entry net leaf
     set pins {}
     foreach iterm [$net getITerms] {
       lappend pins [$iterm getBBox]
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        set leaf 1
-        continue
-      }
-      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq "NULL"} {
-        miss "no timing model for [$inst getName]"
-        continue
-      }
-      if {[get_property $pin is_register_clock]} {
-        set leaf 1
-        continue
-      }
-      set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
-      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]
-          && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
     }
     foreach bterm [$net getBTerms] {
       foreach bpin [$bterm getBPins] {

@@ -1,77 +1,184 @@
 set database $::env(DB)
-set corner $::env(CORNER)
-set limit $::env(CLOCK_SLEW_LIMIT_PS)
-set corners [list $corner]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set sdc_files [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$mode.sdc"}]
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+} elseif {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+} else {
+  set corners {ss tt ff}
+}
 source flow/scripts/corners.tcl
+source flow/scripts/clock_network.tcl
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
 read_db $database
+set block [ord::get_db_block]
+
+set misses 0
+proc miss {message} {
+  global misses
+  puts "MISS $message"
+  incr misses
+}
+
+# CLOCK PATH LIMITS
+# set_max_transition is wrapped while the constraints are read, so that every
+# limit on a clock is recorded as the tool takes it. A limit on a clock
+# without -clock_path or -data_path covers both, as in the tool. The flow's
+# free scan enable is dropped, because sign-off reads the modes without it.
+unset -nocomplain ::flow_shift_paths
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-source $platform_dir/setRC.tcl
+set ::clock_path_limits {}
+rename set_max_transition sta_set_max_transition
+proc set_max_transition {args} {
+  if {"-clock_path" in $args || "-data_path" ni $args} {
+    sta::parse_clk_cell_port_args [lindex $args end] clocks cells ports
+    set value [lindex $args end-1]
+    foreach clock $clocks {
+      set name [get_name $clock]
+      if {![dict exists $::clock_path_limits $name] || $value < [dict get $::clock_path_limits $name]} {
+        dict set ::clock_path_limits $name $value
+      }
+    }
+  }
+  uplevel 1 [list sta_set_max_transition {*}$args]
+}
+foreach sdc $sdc_files {
+  read_constraints $sdc
+}
+rename set_max_transition {}
+rename sta_set_max_transition set_max_transition
+
+if {abs([sta::time_ui_sta 1.0] - 1e-12) > 1e-15} {
+  utl::error FLW 224 "The time unit is not 1 ps."
+}
+set unlimited {}
+set limit_text {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {[dict exists $::clock_path_limits $name]} {
+    lappend limit_text "$name [dict get $::clock_path_limits $name] ps"
+  } else {
+    lappend unlimited $name
+    lappend limit_text "$name none"
+  }
+}
+puts "clock_path_limit $mode: [join $limit_text {, }] (set_max_transition in [join $sdc_files {, }])"
+foreach name $unlimited {
+  miss "no clock-path transition limit (set_max_transition -clock_path) on $name in $mode"
+}
 
 # PARASITICS
-# A routed database is extracted, a placed one estimated.
-if {[grt::have_detailed_route [ord::get_db_block]]} {
-  define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-  extract_parasitics
+# A routed database is extracted, a placed one estimated. The SPEF is read
+# into each corner by name. Read once for all corners, it gave every corner
+# after the first different slews depending on the order of the corners.
+source $platform_dir/setRC.tcl
+if {[grt::have_detailed_route $block]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef_file [file join [file dirname $database] clock_slew_$mode.spef]
+  write_spef $spef_file
+  foreach corner $corners {
+    read_spef -corner $corner $spef_file
+  }
+  set parasitics "extracted"
 } else {
   set_wire_rc -clock -layers {M4 M5}
   estimate_parasitics -placement
+  set parasitics "estimated at placement"
 }
 
 # CLOCK NETWORK PINS
-# Every input pin on a net of the clock network, traced from the clock
-# ports through buffers, inverters and clock gates: tree buffers, gates and
-# the clock pins of registers and SRAMs.
-set block [ord::get_db_block]
-set queue {}
-foreach port {clk ring_clk} {
-  lappend queue [[$block findBTerm $port] getNet]
-}
-set seen {}
-set pins {}
-while {[llength $queue] > 0} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {[dict exists $seen [$net getName]]} {
-    continue
-  }
-  dict set seen [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+# Every input pin on a net of each clock's network, traced from the clock's
+# ports: tree buffers, gates and the clock pins of registers and SRAMs. A pin
+# on the network of several clocks takes the tightest of their limits.
+set pin_limits {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set limit [expr {[dict exists $::clock_path_limits $name] ? [dict get $::clock_path_limits $name] : ""}]
+  set start_nets {}
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      miss "clock $name has a source that is not a connected port: [get_full_name $source]"
       continue
     }
-    set inst [$iterm getInst]
-    lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
+    lappend start_nets [$bterm getNet]
+  }
+  set network [clock_network $start_nets]
+  foreach instance [lsort -unique [dict get $network unmodeled]] {
+    miss "no timing model for $instance"
+  }
+  foreach entry [dict get $network nets] {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {![dict exists $pin_limits $pin_name]} {
+        dict set pin_limits $pin_name $limit
+      } elseif {$limit ne "" && ([dict get $pin_limits $pin_name] eq "" || $limit < [dict get $pin_limits $pin_name])} {
+        dict set pin_limits $pin_name $limit
       }
     }
   }
 }
+if {[dict size $pin_limits] < 1000} {
+  miss "only [dict size $pin_limits] clock network pins found"
+}
 
 # SLEW
-set worst 0.0
-set worst_pin ""
-set over 0
-foreach pin $pins {
-  set slew [get_property $pin slew_max]
-  if {$slew > $worst} {
-    set worst $slew
-    set worst_pin [get_full_name $pin]
+# The larger of the rise and fall slews at each pin, corner by corner.
+set vertices {}
+foreach pin_name [dict keys $pin_limits] {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || [llength [$pin vertices]] == 0} {
+    miss "no timing vertex at $pin_name"
+    dict unset pin_limits $pin_name
+    continue
   }
-  if {$slew > $limit} {
-    incr over
+  dict set vertices $pin_name [$pin vertices]
+}
+set over_total 0
+foreach corner $corners {
+  set worst -1.0
+  set worst_pin ""
+  set over 0
+  set free 0
+  foreach {pin_name limit} $pin_limits {
+    set slew 0.0
+    foreach vertex [dict get $vertices $pin_name] {
+      foreach edge {rise fall} {
+        set value [$vertex slew_scenes_string $edge [list $corner] max 0 3]
+        if {![string is double -strict $value]} {
+          utl::error FLW 225 "Slew '$value' at $pin_name in $corner cannot be read."
+        }
+        set slew [expr {max($slew, $value)}]
+      }
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $pin_name
+    }
+    if {$limit eq ""} {
+      incr free
+    } elseif {$slew > $limit} {
+      incr over
+    }
   }
+  incr over_total $over
+  set worst_limit [expr {$worst_pin eq "" ? "" : [dict get $pin_limits $worst_pin]}]
+  puts [format "clock_slew %s %s: worst %.1f ps at %s (limit %s), %d of %d pins over their limit, %d without one, %s" \
+    $mode $corner $worst $worst_pin [expr {$worst_limit eq "" ? "none" : "$worst_limit ps"}] \
+    $over [dict size $pin_limits] $free $parasitics]
 }
-utl::report [format "figure clock_slew_%s_ps %.1f at %s, %d pins over %s ps of %d" \
-  $corner $worst $worst_pin $over $limit [llength $pins]]
-if {[llength $pins] < 1000} {
-  utl::error FLW 221 "Only [llength $pins] clock network pins found."
+
+# RESULT
+if {$misses > 0} {
+  utl::error FLW 223 "$misses misses in the clock-pin slew check in $mode."
 }
-if {$over > 0} {
-  utl::error FLW 222 "$over clock network pins over $limit ps at $corner."
+if {$over_total > 0} {
+  utl::error FLW 222 "$over_total clock network pin slews over their limit in $mode."
 }

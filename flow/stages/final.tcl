@@ -1,7 +1,8 @@
 set corners {ss tt ff}
 source flow/scripts/corners.tcl
 source flow/scripts/stage_figures.tcl
-read_db $build_dir/6_route.odb
+source flow/scripts/extract.tcl
+read_db $build_dir/6_eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source $platform_dir/setRC.tcl
@@ -21,6 +22,5 @@ write_db $build_dir/7_final.odb
 write_def $build_dir/final.def
 
 # REPORTS
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics
+extract_wires $build_dir/7_final.spef
 report_stage_figures final

@@ -1,5 +1,6 @@
 source flow/scripts/corners.tcl
 source flow/scripts/stage_figures.tcl
+source flow/scripts/extract.tcl
 
 # The detailed router is the one step that gains from more threads.
 set_thread_count 12
@@ -29,6 +30,5 @@ write_db $build_dir/6_route.odb
 # REPORTS
 # Extraction comes after the database is written, because it drops the
 # router's patches from the session.
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics
+extract_wires $build_dir/6_route.spef
 report_stage_figures route

@@ -1,5 +1,5 @@
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/balta_frm"}]
-read_db $build_dir/6_route.odb
+read_db $build_dir/7_final.odb
 
 # ROUTED LAYOUT
 # Signal and clock wiring over the macros, with the supply nets left out

@@ -1,0 +1,83 @@
+source flow/scripts/corners.tcl
+source flow/scripts/stage_figures.tcl
+source flow/scripts/extract.tcl
+source flow/scripts/repair.tcl
+source flow/scripts/mend_hold.tcl
+read_db $build_dir/6_route.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+set block [ord::get_db_block]
+
+# EXTRACTED WIRES
+extract_wires $build_dir/6_eco_start.spef
+report_stage_figures eco_start
+
+# TIMING REPAIR
+# Repair works on the extracted wires of the routed design. New and resized
+# cells are placed among locked neighbours, and only the nets on them lose
+# their wires and are routed again. Pin swaps and buffer removal would
+# change nets without a new or resized cell to mark them, so they are off.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 5 -verbose
+mend_hold 0 40 4 0
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source $platform_dir/restrict/padding.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+check_supplies
+
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::report "figure eco changed_cells [llength $changed]"
+utl::report "figure eco rerouted_nets [dict size $nets]"
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+
+# DETAILED ROUTE
+set_thread_count 12
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $build_dir/reports/eco_drc.rpt \
+  -verbose 1
+utl::report "figure eco drc_violations [drt::detailed_route_num_drvs]"
+
+write_db $build_dir/6_eco.odb
+
+# REPORTS
+extract_wires $build_dir/6_eco.spef
+report_stage_figures eco

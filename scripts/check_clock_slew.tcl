@@ -1,0 +1,124 @@
+set database $::env(DB)
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss tt ff}}]
+set config [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "signoff/balta_frm.toml"}]
+
+set misses 0
+
+# OPEN ITEMS
+# A miss whose key is listed in signoff/pending prints as open and does not
+# fail the check. A listed key under which nothing fails is itself a miss.
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set stream [open signoff/pending]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*([A-Za-z0-9_]+)\s} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $stream
+}
+set open_keys {}
+
+proc miss {message {key ""}} {
+  global misses pending_keys open_keys
+  if {$key ne "" && [lsearch -exact $pending_keys $key] >= 0} {
+    puts "OPEN $key: $message"
+    lappend open_keys $key
+    return
+  }
+  puts "MISS $message"
+  incr misses
+}
+
+# MODES
+# The modes and their constraints are those of the sign-off configuration,
+# unless MODES gives other pairs of mode name and SDC files.
+if {[info exists ::env(MODES)]} {
+  set modes $::env(MODES)
+} else {
+  set reader {
+import sys, tomllib
+with open(sys.argv[1], "rb") as stream:
+    for mode in tomllib.load(stream).get("mode", []):
+        print(mode["name"], "{" + " ".join(mode["sdc"]) + "}")
+}
+  if {[catch {exec python3 -c $reader $config} modes]} {
+    puts "MISS cannot read the modes of $config: $modes"
+    exit 1
+  }
+}
+if {[llength $modes] == 0 || [llength $modes] % 2 != 0} {
+  puts "MISS no modes to check: $modes"
+  exit 1
+}
+
+# ONE SESSION PER MODE
+# Each mode is timed in its own OpenROAD session, at every corner.
+set rows {}
+foreach {mode sdc_files} $modes {
+  set ::env(MODE) $mode
+  set ::env(SDC) $sdc_files
+  set ::env(CORNERS) $corners
+  set start [clock seconds]
+  set status [catch {exec openroad -no_init -no_splash -exit flow/scripts/clock_slew.tcl 2>@1} output]
+  set seconds [expr {[clock seconds] - $start}]
+  set lines [split $output "\n"]
+  set found 0
+  foreach line $lines {
+    if {[regexp {^clock_path_limit } $line]} {
+      puts $line
+    } elseif {[regexp {^MISS (.*)$} $line -> message]} {
+      miss $message
+    } elseif {[regexp {^clock_slew (\S+) (\S+): worst ([0-9.]+) ps at (\S+) \(limit ([^)]*)\), (\d+) of (\d+) pins over their limit, (\d+) without one, (.*)$} \
+                 $line -> row_mode corner worst pin limit over pins free parasitics]} {
+      dict set rows $mode $corner [list $worst $pin $limit $over $pins $free $parasitics]
+      incr found
+    }
+  }
+  puts "mode $mode: [join $sdc_files {, }], $seconds s, exit status [expr {$status ? [lindex $::errorCode 2] : 0}]"
+  if {$found != [llength $corners]} {
+    miss "$mode: $found of [llength $corners] corners measured; the session ended with"
+    foreach line [lrange $lines end-9 end] {
+      puts "  $line"
+    }
+  }
+}
+
+# RESULT TABLE
+puts ""
+puts [format "%-6s %-6s %9s %9s %7s %7s  %s" mode corner worst_ps limit over pins pin]
+foreach {mode sdc_files} $modes {
+  foreach corner $corners {
+    if {![dict exists $rows $mode $corner]} {
+      puts [format "%-6s %-6s %9s" $mode $corner "no result"]
+      continue
+    }
+    lassign [dict get $rows $mode $corner] worst pin limit over pins free parasitics
+    puts [format "%-6s %-6s %9.1f %9s %7d %7d  %s" $mode $corner $worst $limit $over $pins $pin]
+  }
+}
+puts ""
+foreach {mode sdc_files} $modes {
+  foreach corner $corners {
+    if {![dict exists $rows $mode $corner]} {
+      continue
+    }
+    lassign [dict get $rows $mode $corner] worst pin limit over pins free parasitics
+    if {$over > 0} {
+      miss "$over of $pins clock network pins over their clock-path transition limit in $mode at $corner ($parasitics)" clock_pin_slew
+    }
+  }
+}
+
+foreach key {clock_pin_slew} {
+  if {[lsearch -exact $pending_keys $key] >= 0 && [lsearch -exact $open_keys $key] < 0} {
+    puts "MISS $key is listed in signoff/pending but nothing fails under it"
+    incr misses
+  }
+}
+if {$misses > 0} {
+  puts "CLOCK SLEW CHECK FAIL: $misses misses"
+  exit 1
+}
+puts "CLOCK SLEW CHECK PASS"
+exit 0
