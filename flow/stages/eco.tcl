@@ -11,15 +11,26 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set block [ord::get_db_block]
 
+# GLOBAL ROUTES
+# Repair estimates the nets that it changes from global routes, and a routed
+# database read back holds none that it can use (RSZ-0074). The design is
+# routed globally again, as in its own stage, while its wires stay.
+source $platform_dir/restrict/clock_rules.tcl
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.0
+pin_access
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
 # EXTRACTED WIRES
 extract_wires $build_dir/6_eco_start.spef
 report_stage_figures eco_start
 
 # TIMING REPAIR
-# Repair works on the extracted wires of the routed design. New and resized
-# cells are placed among locked neighbours, and only the nets on them lose
-# their wires and are routed again. Pin swaps and buffer removal would
-# change nets without a new or resized cell to mark them, so they are off.
+# New and resized cells are placed among locked neighbours, and only the
+# nets on them lose their wires and are routed again. Pin swaps and buffer
+# removal would change nets without a new or resized cell to mark them, so
+# they are off.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -66,12 +77,12 @@ foreach net [dict values $nets] {
 utl::report "figure eco changed_cells [llength $changed]"
 utl::report "figure eco rerouted_nets [dict size $nets]"
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+lower_clock_leaf_guides
 
 # DETAILED ROUTE
 set_thread_count 12
+set_routing_layers -signal M2-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $build_dir/reports/eco_drc.rpt \
   -verbose 1
 utl::report "figure eco drc_violations [drt::detailed_route_num_drvs]"

@@ -13,9 +13,8 @@ source $platform_dir/setRC.tcl
 # DETAILED ROUTE
 # The router follows the global guides, with the trunk rule on the nets
 # above the last buffer level and the leaf guides already lowered to M5.
+set_routing_layers -signal M2-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $build_dir/reports/route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
