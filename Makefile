@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all synth platform floorplan pdn scan place image cts route eco final signoff signoff-run own-checks \
-  own-floorplan own-conformance own-slvt own-clock-slew route-image model test early check ci FORCE
+  own-floorplan own-conformance own-slvt own-clock-slew own-scan-shift own-reset-x own-cases route-image model test early check ci FORCE
 all: place
 
 # STAGE STAMPS
@@ -196,7 +196,7 @@ signoff-run:
 
 # The project's own checks on the final database, each run whatever the
 # others gave; the target fails if any of them fails.
-OWN_CHECKS := own-floorplan own-conformance own-slvt own-clock-slew
+OWN_CHECKS := own-floorplan own-conformance own-slvt own-clock-slew own-scan-shift own-reset-x
 
 own-checks:
 	status=0; \
@@ -215,6 +215,22 @@ own-slvt: $(BUILD)/7_final.odb
 
 own-clock-slew: $(BUILD)/7_final.odb
 	DB=$(BUILD)/7_final.odb THREADS=$(THREADS) $(OPENROAD) -log $(LOGS)/own_clock_slew.log scripts/check_clock_slew.tcl
+
+own-scan-shift: $(BUILD)/7_final.odb
+	python3 scripts/scan_shift_sim.py --db $(BUILD)/7_final.odb
+
+# The RTL, and the synthesized netlist with the kit's cell models.
+own-reset-x: $(BUILD)/synth.v
+	python3 scripts/reset_x_sim.py
+	python3 scripts/reset_x_sim.py --netlist $(BUILD)/synth.v
+
+# Each own check on its bad input from tests/cases, where it must fail. The
+# scan and SLVT cases run on the placed database.
+own-cases: $(BUILD)/4_place.odb
+	! python3 scripts/scan_shift_sim.py --db $(BUILD)/4_place.odb --case tests/cases/scan_hop_broken.txt
+	! python3 scripts/scan_shift_sim.py --db $(BUILD)/4_place.odb --case tests/cases/scan_enable_low.txt
+	! python3 scripts/reset_x_sim.py --patch tests/cases/reset_x_hold_valid.patch
+	! DB=$(BUILD)/4_place.odb $(OPENROAD) tests/cases/slvt_swapped.tcl
 
 # CHECKS
 model:

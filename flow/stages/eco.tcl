@@ -40,25 +40,37 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_pin_swap -skip_buffer
 repair_timing -hold -hold_margin 5 -verbose
 mend_hold 0 40 4 0
 
-set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+# Where a new cell finds no room among locked neighbours (DPL-0036), the
+# neighbours may move as well, and their nets are routed again too.
 source $platform_dir/restrict/padding.tcl
-detailed_placement
+set placed [expr {![catch {detailed_placement} message]}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {!$placed} {
+  utl::warn FLW 241 "Detailed placement among locked cells failed, placing again with all cells free: $message"
+  detailed_placement
 }
 check_placement -verbose
 global_connect
 check_supplies
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed $inst
+  }
+}
 
 set nets {}
 foreach inst $changed {
