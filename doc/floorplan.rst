@@ -51,15 +51,16 @@ their own area, except that a plain flop counts at the area of its scan twin
 (SDFH), because scan replacement comes after the floorplan. Taps and repair
 are not counted.
 
-- cells 12,683 um2 and banks 8 x 16.72 x 84 um = 11,236 um2, so the core
-  needs 23,919 / 0.48 = 49,831 um2
+- cells 12,479 um2 and banks 8 x 16.72 x 84 um = 11,236 um2 at sixteen
+  carriers, so the core needs 23,715 / 0.48 = 49,406 um2
 - the die is 1.08 n by 2.16 n um with a 2.16 um margin to the core, which
   keeps the rows (0.27 um), sites (0.054 um) and M4 tracks (0.048 um) aligned
   with both core edges
-- the smallest n that holds the core is 150: die 162.00 x 324.00 um, core
-  157.68 x 319.68 um = 50,407 um2, starting utilization 47.5%
+- the smallest n that holds the core is 149: die 160.92 x 321.84 um
+  (51,790 um2), core 156.60 x 317.52 um = 49,724 um2,
+  starting utilization 47.7%
 
-The next smaller outline (n = 149) would start at 48.1%.
+The next smaller outline (n = 148) would start at 48.4%.
 
 Banks and channels
 ------------------
@@ -80,26 +81,26 @@ blockage as a full one.
      - TX y (um)
      - RX y (um)
    * - 0
-     - 56.48
-     - 237.84
+     - 55.40
+     - 235.68
      - 2.16
    * - 1
-     - 85.36
-     - 237.84
+     - 84.28
+     - 235.68
      - 2.16
    * - 2
-     - 114.24
-     - 237.84
+     - 113.16
+     - 235.68
      - 2.16
    * - 3
-     - 143.12
-     - 237.84
+     - 142.04
+     - 235.68
      - 2.16
 
 The TX row is flush with the north core edge and the RX row with the south
 edge, and bank 3 of each row is flush with the east edge, so no row shorter
-than a tap pitch is left beside a bank. This leaves a middle band 151.68 um
-tall across the whole core and a strip 54.32 um wide west of the banks
+than a tap pitch is left beside a bank. This leaves a middle band 149.52 um
+tall across the whole core and a strip 53.24 um wide west of the banks
 (bank 0's channel included). Taps stand every 25 um in every row.
 
 Pins
@@ -113,10 +114,10 @@ list of ``rtl/balta_frm.sv``, and the abstract reads the same files.
 - West: 574 pins on M4, 0.024 x 0.24 um, at 0.48 um (ten M4 tracks), the
   widest whole-track pitch that fits the edge with 8 um free at each end.
   ``clk`` is pin 288 and sits on the track nearest the middle of the edge
-  (y = 162.012 um), with 287 pins north of it and 286 south. The pins span
-  y = 24.732 to 299.772 um.
+  (y = 160.908 um), with 287 pins north of it and 286 south. The pins span
+  y = 23.628 to 298.668 um.
 - North: 42 pins on M5 at 0.48 um, centred over the strip west of the TX row
-  (x = 12.300 to 31.980 um).
+  (x = 11.772 to 31.452 um).
 
 Reserved tracks
 ---------------
@@ -125,7 +126,7 @@ M6 tracks run east-west at y = 0.016 + 0.064 i um and M7 tracks north-south
 at x = 0.016 + 0.064 i um. Every fourth one, from i = 0, is reserved: M6 at
 y = 0.016 + 0.256 k and M7 at x = 0.016 + 0.256 k. The floorplan covers each
 with a routing obstruction of the track width (0.032 um) across the whole
-die, 1,266 on M6 and 633 on M7, so the router never uses them. The tracks
+die, 1,258 on M6 and 629 on M7, so the router never uses them. The tracks
 in between are numbered 1 to 3 within each group of four.
 
 Power grid
@@ -183,7 +184,7 @@ milliamps, which two stacks a strap carry easily. On the first sixteen-carrier
 tree, three overflow iterations of the global router left 205 overflows
 (175 on M6, over and beside RX bank 0) with a stack at every crossing, 69
 with the thinned stacks, and none once M6 and M7 also kept their full
-capacity. The grid then has 877 stacks on VDD and 857 on VSS.
+capacity. The grid then has 837 stacks on VDD and 877 on VSS.
 
 Static drop
 -----------

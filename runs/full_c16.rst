@@ -1,0 +1,107 @@
+First full pass at sixteen carriers
+==================================
+
+This is the first run of ``make signoff`` from a clean checkout, at
+``NUM_CARRIERS`` = 16. It was started on commit e942cfd in a fresh clone
+under ``/var/cache`` and takes every stage from synthesis to the GDS, then
+the sign-off command and the project's own checks. Fixes to stages that had
+not yet started were pulled into the clone while it ran (listed below), so
+no stage ran on scripts other than those committed.
+
+Before it, the first clock tree (run ``route_first``) was taken through
+short global-route probes to find the cause of its overflow.
+
+Global route overflow
+---------------------
+
+Nets that the placer pulls across RX bank 0 must use M6 there, the only
+free horizontal layer over a bank. A count on the first tree found 499 nets
+whose pins all lie below the bank's top edge on both sides of it, most of
+them the store's write data for bank 1 (77 nets into ``wd_in`` and about
+400 into the interface registers in bank 1's channel). Each M5-to-M8 stack
+of the grid blocks two of the three free M6 tracks of every group under its
+M8 strap, and over a bank the M5 straps crossed an M8 strap every 4.32 um.
+
+Three overflow iterations of the global router on the first tree
+(``route_first``'s database, trunk rule on 914 nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid over the banks
+     - adjustment M2-M5 / M6-M7
+     - M6
+     - M7
+     - total overflow
+   * - stack at every crossing
+     - 0.25 / 0.05
+     - 175
+     - 29
+     - 205
+   * - stacks at the end crossings only
+     - 0.25 / 0.05
+     - 54
+     - 15
+     - 69
+   * - stacks at the end crossings only
+     - 0.25 / 0
+     - 0
+     - 0
+     - 0
+   * - stacks at the end crossings only
+     - 0.15 / 0
+     - 0
+     - 0
+     - 0
+
+The grid script now stacks a bank's M5 straps only at their first and last
+M8 crossing (837 stacks on VDD and 877 on VSS in this run), and the global
+route stage keeps M6 and M7 at full capacity (e942cfd).
+
+Clock tree
+----------
+
+Three changes went into the clock tree stage (e942cfd):
+
+- Each SRAM clock pin hangs on a chain of BUFx12f, one every 40 um from
+  beside the nearest ungated leaf buffer to the pin, tapped as many levels
+  above that leaf as the chain has buffers. The first tree drove the pin
+  from one buffer at the leaf, over up to 126 um of wire.
+- The kit's hold buffers (HB1xp67 to HB4xp67) may be used by hold repair.
+- ``-balance_levels`` was tried on the same placement and left every figure
+  unchanged, so it was not kept.
+
+Figures at SS and FF with placement parasitics, after repair at the end of
+the stage (``reports/cts.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``route_first``
+     - this run
+   * - setup WNS, SS (ps)
+     - +2.1
+     - +1.6
+   * - hold WNS / TNS, SS (ps)
+     - -84.7 / -17,335
+     - -50.4 / -1,398
+   * - hold WNS / TNS, FF (ps)
+     - -60.0 / -18,560
+     - -44.9 / -2,511
+   * - hold buffers
+     - 14,252
+     - 870
+   * - design area (um2)
+     - 26,107
+     - 26,283
+
+The hold repair still ends with RSZ-0064. What is left are registers fed
+straight from input ports: the first stage of both reset synchronizers
+(-50 ps and -28 ps at SS) and the receive lanes' beat registers behind the
+``rxl*`` ports (about -24 ps). The stage's own repair inserts no buffer in
+front of them, so the ECO stage puts a hold buffer in front of each such
+pin (``flow/scripts/mend_hold.tcl``). The clock gates are still clocked
+early: ``u_config/u_active_gate`` at 192 ps against 453 ps at the core reset
+synchronizer that drives its enable, 288 ps of setup skew, which setup
+repair absorbs.

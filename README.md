@@ -82,8 +82,29 @@ It runs `signoff run signoff/balta_frm.toml --only lock,design,bench,mutants,cov
 the floorplan and scan targets (`make check`).
 
 Other targets: `make synth`, `platform`, `floorplan`, `pdn`, `place`,
-`image`, and `make model`, which runs the two Murphi protocol models
-(outside CI). `cts`, `route`, `final` and `signoff` are not finished.
+`image`, `cts`, `route`, `eco`, `final` (fill, final database, DEF and
+GDS), and `make model`, which runs the two Murphi protocol models (outside
+CI). Each stage saves its database and reruns only when the content of its
+inputs changes.
+
+`make signoff` builds every stage to the GDS, runs
+`signoff run signoff/balta_frm.toml` (every group, both modes, SS, TT and FF)
+and then the project's own checks, and fails if either fails. It takes
+hours. The block is one flat level, so the command's timing is already flat
+and no separate flat-timing script is needed. The own checks, each also a
+target of its own:
+
+| target | check |
+| --- | --- |
+| `own-floorplan` | utilization at the start of placement, macro rows and keep-outs, pin sides and the west pin order against `flow/pins/west_order.txt`, routing layers, scan chains |
+| `own-conformance` | clock wiring above the last stage on M6/M7, no block shape on a reserved M6/M7 track, padding on every cell with five or more signal pins |
+| `own-slvt` | SLVT share, at most 28% of standard-cell instances |
+| `own-clock-slew` | slew at every clock-network pin, at every corner and mode, against the SDC's clock-path transition limit |
+| `own-scan-shift` | a pattern shifted through all 16 chains of the final netlist (Icarus, the kit's cell models) |
+| `own-reset-x` | a four-state Icarus simulation of the RTL and of the synthesized netlist in which no control output is unknown after reset |
+
+`make own-cases` runs each own check on its bad input from `tests/cases/`
+and fails if one of them passes.
 
 `build/` is the output folder. It may be a plain folder or a link.
 
