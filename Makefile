@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth platform floorplan pdn scan place image cts route eco final signoff signoff-run own-checks \
+.PHONY: all synth platform floorplan pdn scan place image cts route eco final views signoff signoff-run own-checks \
   own-floorplan own-conformance own-slvt own-clock-slew own-scan-shift own-reset-x own-cases route-image model test early check ci FORCE
 all: place
 
@@ -176,11 +176,22 @@ $(REPORTS)/conformance.rpt: $(BUILD)/7_final.odb scripts/check_conformance.tcl
 $(REPORTS)/route.png: $(BUILD)/7_final.odb flow/stages/route_image.tcl
 	xvfb-run -a $(OPENROAD) -log $(LOGS)/route_image.log flow/stages/route_image.tcl
 
+# HAND-OFF VIEWS
+# Liberty at SS, TT and FF, each from a session of its own, then the
+# abstract LEF, netlist, SPEF, GDS and the constraints of both modes.
+views: $(BUILD)/views/balta_frm.lef
+
+$(BUILD)/views/balta_frm.lef: $(BUILD)/7_final.odb $(BUILD)/final.gds flow/stages/views.tcl
+	for corner in ss ff tt; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/stages/views.tcl || exit 1; \
+	done
+
 # SIGN-OFF
 # Every stage to the GDS, then the sign-off command in both modes at every
-# corner, then the project's own checks. Each part is a make of its own, so
-# the own checks still run and report when the command finds a miss, and the
-# target fails when either fails.
+# corner, the project's own checks, the routed picture and the hand-off
+# views. Each part is a make of its own, so the later parts still run and
+# report when the command finds a miss, and the target fails when any
+# part fails.
 SIGNOFF_OUT := build/signoff/balta_frm
 
 signoff:
@@ -189,6 +200,7 @@ signoff:
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) route-image || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 signoff-run:
