@@ -105,3 +105,37 @@ pin (``flow/scripts/mend_hold.tcl``). The clock gates are still clocked
 early: ``u_config/u_active_gate`` at 192 ps against 453 ps at the core reset
 synchronizer that drives its enable, 288 ps of setup skew, which setup
 repair absorbs.
+
+Global route
+------------
+
+The first pass overflowed and the router's own iterations cleared it, with
+no trunk net losing its spacing rule (GRT-0273 did not occur). After repair
+at global-route parasitics (``reports/global_route.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - after repair
+   * - overflow
+     - 0
+     - 0
+   * - setup WNS / TNS, SS (ps)
+     - -29.8 / -1,597
+     - -0.8 / -0.8
+   * - hold WNS / TNS, SS (ps)
+     - -33.8 / -585
+     - +22.3 / 0
+   * - hold WNS / TNS, FF (ps)
+     - -44.3 / -4,284
+     - -24.3 / -29.1
+   * - design area (um2)
+     -
+     - 26,384 (53%)
+
+Hold repair found 703 endpoints and inserted 1,319 hold buffers. The
+setup miss is the enable of ``u_rx/u_store/u_payload_gate`` (-0.8 ps). Two
+scan inputs of the receive lanes' entry registers still miss hold at FF
+(-24.3 ps and -4.8 ps), which the ECO stage is there to mend.

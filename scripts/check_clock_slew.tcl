@@ -67,6 +67,8 @@ foreach {mode sdc_files} $modes {
   foreach line $lines {
     if {[regexp {^clock_path_limit } $line]} {
       puts $line
+    } elseif {[regexp {^MISS (no clock-path transition limit .*)$} $line -> message]} {
+      miss $message clock_path_limit
     } elseif {[regexp {^MISS (.*)$} $line -> message]} {
       miss $message
     } elseif {[regexp {^clock_slew (\S+) (\S+): worst ([0-9.]+) ps at (\S+) \(limit ([^)]*)\), (\d+) of (\d+) pins over their limit, (\d+) without one, (.*)$} \
@@ -110,7 +112,7 @@ foreach {mode sdc_files} $modes {
   }
 }
 
-foreach key {clock_pin_slew} {
+foreach key {clock_pin_slew clock_path_limit} {
   if {[lsearch -exact $pending_keys $key] >= 0 && [lsearch -exact $open_keys $key] < 0} {
     puts "MISS $key is listed in signoff/pending but nothing fails under it"
     incr misses
