@@ -555,5 +555,27 @@ through the ``rxs_*`` output registers in the south-west corner.
 RTL freeze
 ----------
 
-The RTL is not frozen yet, and this section will give the freeze point and
-the fixed outline when it is.
+The RTL is frozen at commit ade1057, with ``NUM_CARRIERS`` = 16. The
+placement, clock tree and global route of the first full pass at that RTL
+called for no RTL change: setup missed by 0.8 ps at one clock gate enable
+after global-route repair, and the remaining hold misses are left to the
+ECO stage. From here on, an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message and in ``runs/``.
+
+The outline is fixed with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 160.92 x 321.84 um (51,790 um2)
+   * - core
+     - 156.60 x 317.52 um (49,724 um2)
+   * - standard cells counted (scan flops at their own area)
+     - 12,479 um2
+   * - SRAM banks
+     - 8 x 16.72 x 84 um = 11,236 um2
+   * - starting utilization
+     - 47.7%

@@ -72,7 +72,7 @@
   // core_cycle + tx_offset and the receive count core_cycle + rx_offset,
   // both unwrapped, so the tick is a plain division.
   longint core_cycle = 0;
-  bit [2:0] rst_history = 3'b000;      // rst_n sampled at the last edges, newest in bit 0
+  bit [2:0] rst_history = 3'b111;      // rst_n sampled at the last edges, newest in bit 0; high until sampled
   bit     reset_seen = 1'b0;
   bit     core_in_reset = 1'b1;
   bit     core_rx_blocked = 1'b1;

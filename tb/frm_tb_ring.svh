@@ -1,6 +1,6 @@
   // RING SIDE
   longint ring_edge = 0;
-  bit [2:0] ring_rst_history = 3'b000;
+  bit [2:0] ring_rst_history = 3'b111;
   bit     ring_in_reset = 1'b1;
   bit     ring_reset_seen = 1'b0;
   longint update_edge_cycle = -1;       // core cycle at the last update request edge

@@ -17,6 +17,19 @@ check_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# NET NAMES
+# The scan enable tree names each buffer and its output net alike, which a
+# netlist reader takes as one name declared twice. Such nets get a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+utl::report "Nets renamed apart from their driver: $renamed"
+
 # FINAL DATABASE
 write_db $build_dir/7_final.odb
 write_def $build_dir/final.def
