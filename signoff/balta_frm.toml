@@ -82,3 +82,9 @@ scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "ring reset, asserted and released through frm_reset_sync on both edges"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["txl0_k[1]", "txl1_k[1]", "txl2_k[1]", "txl3_k[1]", "txl4_k[1]", "txl5_k[1]", "txl6_k[1]", "txl7_k[1]"]
+reason = "the transmit framer puts a K character only in character 0 of a beat (the group's marker); the lane port keeps k[1] for its two-character width, and it is always 0"
