@@ -9,8 +9,8 @@ source $platform_dir/setRC.tcl
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing
-# to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# to the wires. A gap beside an SLVT cell takes an SLVT filler (DPL-0050).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 check_supplies
