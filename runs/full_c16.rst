@@ -139,3 +139,41 @@ Hold repair found 703 endpoints and inserted 1,319 hold buffers. The
 setup miss is the enable of ``u_rx/u_store/u_payload_gate`` (-0.8 ps). Two
 scan inputs of the receive lanes' entry registers still miss hold at FF
 (-24.3 ps and -4.8 ps), which the ECO stage is there to mend.
+
+Detailed route
+--------------
+
+The router ran on 12 threads for 1 h 46 min (19 h 36 min of CPU, 20.4 GB at
+its peak) and ended clean::
+
+   [INFO DRT-0199]   Number of violations = 25483.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2897.    (iteration 1)
+   [INFO DRT-0199]   Number of violations = 1770.    (iteration 2)
+   [INFO DRT-0199]   Number of violations = 57.      (iteration 3)
+   [INFO DRT-0199]   Number of violations = 0.       (stubborn tiles)
+   figure route drc_violations 0
+   figure route antenna_violations 0
+
+The kit's LEF has no antenna rules, so the antenna count says nothing about
+the GDS. With extracted wires, read at each corner from one SPEF
+(``reports/route.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global route
+     - routed, extracted
+   * - setup WNS / TNS, SS (ps)
+     - -0.8 / -0.8
+     - +12.2 / 0
+   * - hold WNS / TNS, SS (ps)
+     - +22.3 / 0
+     - +19.0 / 0
+   * - hold WNS / TNS, FF (ps)
+     - -24.3 / -29.1
+     - -19.7 / -22.8
+
+Hold at FF misses at three scan inputs (-19.7, -1.9 and -1.2 ps), and the
+report lists two transition misses of about 1 ps in the transmit queue. The
+setup skew at the clock gates is 288 ps (core) and 220 ps (ring).

@@ -11,3 +11,6 @@ place_c16,f9950c2 with NUM_CARRIERS=16,placement,0.040,0.0,-0.008,,,24239
 ci_c16,1d38d4a,placement,0.040,0.0,-0.008,,,24239
 route_first,f9950c2 with NUM_CARRIERS=16,clock tree,0.002,0.0,-0.085,,,26107
 route_first,f9950c2 with NUM_CARRIERS=16,global route probe (3 overflow iterations),,,,195,,26107
+full_c16,ade1057 (flow e942cfd),clock tree,0.0016,0.0,-0.050,,,26283
+full_c16,ade1057 (flow e942cfd),global route,-0.0008,-0.0008,-0.024,0,,26384
+full_c16,ade1057 (flow f9753db),detailed route,0.0122,0.0,-0.020,0,0,26384
