@@ -49,15 +49,17 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# Where a new cell finds no room among locked neighbours (DPL-0036), the
-# neighbours may move as well, and their nets are routed again too.
+# Where a new cell finds no room among locked neighbours (DPL-0036), or a
+# locked cell already breaks its padding (the global route stage legalized
+# without it), every cell may move, and the moved cells' nets are routed
+# again too.
 source $platform_dir/restrict/padding.tcl
-set placed [expr {![catch {detailed_placement} message]}]
+set placed [expr {![catch {detailed_placement} message] && ![catch {check_placement} message]}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 if {!$placed} {
-  utl::warn FLW 241 "Detailed placement among locked cells failed, placing again with all cells free: $message"
+  utl::warn FLW 241 "Placement among locked cells failed, placing again with all cells free: $message"
   detailed_placement
 }
 check_placement -verbose
