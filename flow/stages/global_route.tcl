@@ -58,6 +58,7 @@ report_stage_figures global_route_first
 global_route -start_incremental
 repair_design
 repair_setup_and_hold 0 10 100 200
+source $platform_dir/restrict/padding.tcl
 detailed_placement
 check_placement -verbose
 utl::teeStringBegin
