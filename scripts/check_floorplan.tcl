@@ -378,17 +378,18 @@ proc single_path {inst} {
   return [expr {$inputs == 1 ? $output : "NULL"}]
 }
 
-# The next scan flop (by its SI) or output port a chain net reaches through
-# buffers, inverters and latches; functional loads of the same net that end
-# nowhere are dropped.
+# The next scan flop (by its SI) or scan output a chain net reaches through
+# buffers, inverters and latches; functional loads of the same net, other
+# output ports among them, are dropped. Hold repair on a routed design can
+# string a dozen buffers into one hop.
 proc chain_step {net} {
   set targets {}
   set front [list $net]
-  for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
     set after {}
     foreach current $front {
       foreach bterm [$current getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
           lappend targets [list port [$bterm getName]]
         }
       }

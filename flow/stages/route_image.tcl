@@ -4,7 +4,7 @@ read_db $build_dir/7_final.odb
 # ROUTED LAYOUT
 # Signal and clock wiring over the macros, with the supply nets left out
 # so that the routing stays visible.
-save_image -width 600 \
+save_image -width 300 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Blockages/Routing false} \
