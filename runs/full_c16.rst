@@ -177,3 +177,53 @@ the GDS. With extracted wires, read at each corner from one SPEF
 Hold at FF misses at three scan inputs (-19.7, -1.9 and -1.2 ps), and the
 report lists two transition misses of about 1 ps in the transmit queue. The
 setup skew at the clock gates is 288 ps (core) and 220 ps (ring).
+
+Final stage and the own checks, before the ECO
+----------------------------------------------
+
+The first ``make signoff`` stopped after routing: its Makefile, read when the
+run started, fed the final stage from the routed database, while the final
+stage script pulled in meanwhile reads the ECO's database. To judge the
+routed design without waiting for the ECO, the final stage was run on a copy
+of the routed database in a second clone (``/var/cache/balta-frm/quick``,
+commit 2d8bfc8, the routed database copied in as the ECO's output), and the
+sign-off command and the own checks were run there. Two faults showed up on
+the way and were fixed in the scripts before that run:
+
+- fill stopped beside SLVT cells without SLVT fillers (DPL-0050)
+- the netlist reader of sign-off rejected nets that share their driver's
+  name (``scan_en_tree_*``, 2,355 nets in all); the final stage renames them
+
+The GDS streams in 39 s (140 cells, 15 via cells from the DEF). Own checks on
+that final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - floorplan and chains
+     - pass, chain length open
+     - starting utilization 47.69%, 16 chains, 13 of 1,193 or 1,194 flops
+   * - conformance
+     - three misses
+     - 0 shapes on reserved tracks; padding on 24,969 of 25,347 cells;
+       94.7% of trunk clock wiring on M6/M7 (831.7 um off); 412.1 um of leaf
+       clock wiring above M5
+   * - SLVT share
+     - pass
+     - 4.95% of 883,615 instances (8.88% of the 103,023 logic cells)
+   * - scan shift
+     - pass
+     - 16 chains, 17,778 flops, every bit as expected, 134 s
+   * - reset unknowns
+     - pass
+     - no control output unknown after reset, RTL and synthesized netlist
+
+The floorplan check first failed on the routed design: it took a repair
+buffer on a flop output that also drives a sample output port as a second
+chain hop ("forks"). A chain ends only at a scan output now, and the scan
+shift simulation, which follows every chain bit by bit, had shifted all 16
+chains on the same netlist. The missing padding comes from the global route
+stage, which legalized its repairs without setting the padding.

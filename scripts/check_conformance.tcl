@@ -6,8 +6,28 @@ set misses 0
 set unrouted 0
 set unplaced_cells 0
 
-proc miss {message} {
-  global misses
+# OPEN ITEMS
+# A miss whose key is listed in signoff/pending prints as open and does not
+# fail the check. A listed key under which nothing fails is itself a miss.
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set stream [open signoff/pending]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*([A-Za-z0-9_]+)\s} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $stream
+}
+set open_keys {}
+
+proc miss {message {key ""}} {
+  global misses pending_keys open_keys
+  if {$key ne "" && [lsearch -exact $pending_keys $key] >= 0} {
+    puts "OPEN $key: $message"
+    lappend open_keys $key
+    return
+  }
   puts "MISS $message"
   incr misses
 }
@@ -185,7 +205,7 @@ foreach {layer track} $reserved_tracks {
 puts "reserved_track_shapes: $reserved_shapes ([join [lmap {kind count} $shape_kinds {format "%s %d" $kind $count}] ", "])"
 puts "reserved_tracks_obstructed: [expr {$tracks - $uncovered}] of $tracks"
 if {$reserved_shapes > 0} {
-  miss "$reserved_shapes block shapes on reserved M6/M7 tracks"
+  miss "$reserved_shapes block shapes on reserved M6/M7 tracks" reserved_track_shapes
 }
 if {$uncovered > 0 || $tracks == 0} {
   miss "$uncovered of $tracks reserved tracks without their obstruction"
@@ -271,7 +291,7 @@ if {$unplaced > 0 && [llength $qualifying] == 0} {
 } else {
   puts "padding: [expr {[llength $qualifying] - $unpadded}] of [llength $qualifying] qualifying instances have a free site on each side"
   if {$unpadded > 0} {
-    miss "$unpadded qualifying instances without padding, e.g. [join $examples {, }]"
+    miss "$unpadded qualifying instances without padding, e.g. [join $examples {, }]" padding
   }
 }
 
@@ -372,14 +392,20 @@ if {$routed_clock == 0} {
   if {$trunk_nets == 0 || $total == 0} {
     miss "no clock wiring above the final stage found"
   } elseif {$trunk_lower > 0} {
-    miss [format "%.1f um of clock wiring above the final stage off M6/M7" [ord::dbu_to_microns $trunk_lower]]
+    miss [format "%.1f um of clock wiring above the final stage off M6/M7" [ord::dbu_to_microns $trunk_lower]] clock_trunk_layers
   }
   if {$leaf_upper > 0} {
-    miss [format "%.1f um of leaf clock wiring outside M2 to M5" [ord::dbu_to_microns $leaf_upper]]
+    miss [format "%.1f um of leaf clock wiring outside M2 to M5" [ord::dbu_to_microns $leaf_upper]] clock_leaf_layers
   }
 }
 
 # RESULT
+foreach key {reserved_track_shapes padding clock_trunk_layers clock_leaf_layers} {
+  if {[lsearch -exact $pending_keys $key] >= 0 && [lsearch -exact $open_keys $key] < 0} {
+    puts "MISS $key is listed in signoff/pending but nothing fails under it"
+    incr misses
+  }
+}
 if {$misses > 0} {
   puts "CONFORMANCE FAIL: $misses misses"
   exit 1

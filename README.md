@@ -11,16 +11,17 @@ slot table, weights, delays and address map and reads back the status
 counters. The block is one flat level, `balta_frm`, on ASAP7 at 1.10592 GHz
 (904 ps), with full scan and clock gating, built for `NUM_CARRIERS` = 16.
 
-<img src="runs/place_c16.png" width="200" alt="placed layout">
+<img src="runs/full_c16_route.png" width="150" alt="routed layout">
 
-The picture is the placed design (run `place_c16`): transmit lanes (red) and
-receive lanes (blue) along the west edge, the transmit banks along the north
-edge and the receive banks along the south edge, both rows against the east
-edge.
+The picture is the routed design of run `full_c16` (supply nets hidden): the
+transmit banks along the north edge, the receive banks along the south edge,
+both rows against the east edge, and the lanes' logic along the west edge.
 
-**Status: not signed off.** The design is placed with setup met at the slow
-corner. The clock tree, routing and the full sign-off run have not been
-completed. The open items stand in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at ade1057. The first full
+pass (run `full_c16`) placed, clocked and routed the design with no DRC
+violation from the router, and the sign-off command and the project's own
+checks ran on its final database. Its misses stand in `signoff/pending`,
+and the records are in `runs/full_c16.rst`.
 
 ## Targets and measured results
 
