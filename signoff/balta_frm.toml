@@ -88,3 +88,9 @@ reason = "ring reset, asserted and released through frm_reset_sync on both edges
 what = "constant_output"
 names = ["txl0_k[1]", "txl1_k[1]", "txl2_k[1]", "txl3_k[1]", "txl4_k[1]", "txl5_k[1]", "txl6_k[1]", "txl7_k[1]"]
 reason = "the transmit framer puts a K character only in character 0 of a beat (the group's marker); the lane port keeps k[1] for its two-character width, and it is always 0"
+
+# POWER
+# The workload run loads the chain at 5.3 ns by default to keep the bench
+# short; power is taken with the ring clock at its signed-off 20 ns.
+[power]
+workload = "test=workload +ring_ns=20"

@@ -1134,6 +1134,10 @@
       "replay":      watchdog_cycles = 200000;
       default:       watchdog_cycles = 200000;
     endcase
+    // A slower ring clock stretches every chain load, so the limit grows with it.
+    if (ring_period > 5.3) begin
+      watchdog_cycles = longint'(watchdog_cycles * ring_period / 5.3);
+    end
     power_up();
     case (test_name)
       "tx_capacity": test_tx_capacity();
