@@ -14,6 +14,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # Test mode takes both resets straight from their ports.
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds both resets inactive while it shifts, so no path starts
+# at a reset port in this mode.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -66,12 +66,6 @@ reason = "the snapshot has no reset and changes only when the core takes a captu
 
 # Resets
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode takes both reset ports around their synchronizers in test, so the tester drives the resets directly"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]

@@ -27,23 +27,26 @@ and the records are in `runs/full_c16.rst`.
 
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | +39.6 ps at placement (ideal clocks, placement parasitics); not routed | `place_c16`, f9950c2 |
-| ring clock | 20 ns | met at placement (+9.7 ns) | `place_c16`, f9950c2 |
-| scan shift | 5 ns | not timed yet (needs the clock tree) | |
-| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | SDC accepted by early sign-off in both modes; slack not judged before routing | `early_c16`, f9950c2 |
-| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`) | signoff bench `c16`, d7226c2 |
-| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`) | signoff bench `c16`, d7226c2 |
-| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | signoff bench `c16`, d7226c2 |
-| bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff mutants `c16mut`, d7226c2 |
+| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack >= 0 in func at SS, TT and FF; +12.2 ps at SS in the flow's own extraction | `full_c16`, ade1057 (flow 2d8bfc8, before the ECO) |
+| hold | slack >= 0 | missed in func at TT (-4.6 ps) and FF (-19.7 ps) on three scan-input hops; the ECO stage is there to mend them | `full_c16`, before the ECO |
+| ring clock | 20 ns | met in func | `full_c16` |
+| scan shift | 5 ns | missed in shift by 2.48 ns at SS from `rst_n` into the ring's core-reset synchronizer; the shift SDC now holds both resets inactive (5a216df and later) | `full_c16` |
+| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check | `full_c16` |
+| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`) | sign-off bench, `full_c16` |
+| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`) | sign-off bench, `full_c16` |
+| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full_c16` |
+| bench, gate simulation, mutants, coverage | pass | pass: 16 of 16 bench items, 24 of 24 gate-level runs (synthesized and final netlists), mutants and coverage | `full_c16` |
+| equivalence, crossings, LVS | pass | pass | `full_c16` |
 | bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | signoff coverage `c16mut`, d7226c2 |
-| SLVT share | <= 28% of instances | 10.1% at placement | `place_c16`, f9950c2 |
-| static IR drop | <= 2% per rail | 0.41% (estimate at floorplan, assumed 90 mW of cells plus 3 mW per SRAM) | `floorplan`, 65fb6ed |
-| clock wiring above the last stage on M6/M7 | all | not measured (no routed database) | |
-| block shapes on reserved M6/M7 tracks | 0 | 0 at placement | `floorplan`, 65fb6ed |
-| padding on cells with five or more signal pins | every instance | 24,563 of 24,563 (C = 24 placement) | `floorplan`, 65fb6ed |
-| starting utilization | 48% | 47.7% | `place_c16`, f9950c2 |
+| SLVT share | <= 28% of instances | 4.95% of 883,615 instances (8.88% of logic cells) | `full_c16` |
+| static IR drop | <= 2% per rail | not judged by sign-off: the workload ran the ring clock at 5.3 ns (fixed in 5a216df); 0.41% estimate at floorplan | `floorplan`, 65fb6ed |
+| clock wiring above the last stage on M6/M7 | all | 94.7% of 15,790 um (open) | `full_c16` |
+| block shapes on reserved M6/M7 tracks | 0 | 0 | `full_c16` |
+| padding on cells with five or more signal pins | every instance | 24,969 of 25,347 (open) | `full_c16` |
+| starting utilization | 48% | 47.7% | `full_c16` |
 | planned size | about 50,000 instances | 86,159 cells after placement (ceiling 100,000) | `place_c16`, f9950c2 |
-| scan chains | 16, at most 1,100 flops | 16; 13 core chains of 1,193 or 1,194 flops (open) | `ci_c16`, 1d38d4a |
+| scan chains | 16, at most 1,100 flops | 16; 13 core chains of 1,193 or 1,194 flops (open); all 17,778 flops shift in simulation | `full_c16` |
+| router DRC | 0 | 0 violations after detailed routing | `full_c16` |
 
 The SRAM figures rest on the abstract, typical-only fakeram model and are
 estimates. The size is 68% over the plan. The carrier count moves it by less
@@ -53,11 +56,21 @@ configuration copies do not scale with it.
 
 ## Open items
 
-- The clock tree, routing, GDS and the whole sign-off run (`make signoff`)
-  are not done. A first clock-tree trial is under way on a placed database.
+- `make signoff` has not yet run end to end in one go. The first run from a
+  clean checkout reached the routed database, then stopped at the final
+  stage (see `runs/full_c16.rst`). The sign-off command and the own checks
+  were run on the final stage of that routed database before its ECO.
+- Sign-off misses of that run, each in `signoff/pending`: hold at TT and FF
+  on three scan-input hops, shift-mode paths from `rst_n`, seven pins 1 ps
+  over the 320 ps slew limit at SS, nine ports that meet logic without a
+  buffer, and power and IR drop, which the workload's 5.3 ns ring clock kept
+  from being judged.
+- Own-check misses: 378 cells without their padding (the global route stage
+  legalized without it, fixed for the next rebuild), 5.3% of the trunk
+  clock wiring off M6/M7 and 412 um of leaf clock wiring above M5, and no
+  clock-path transition limit in the SDC (worst clock pin 206 ps).
 - Scan chains: the 13 core chains hold 1,194 flops against the plan's
-  1,100 (`scan_chain_length` in `signoff/pending`). The 16 scan ports allow no
-  more chains.
+  1,100 (`scan_chain_length`). The 16 scan ports allow no more chains.
 - Four mutants survive the bench. Each changes nothing that a port can show:
   bit 3 of the receive FIFO drop sum (eight drops in one cycle cannot occur),
   two registers that load in a cycle in which nothing reads them
@@ -65,11 +78,8 @@ configuration copies do not scale with it.
   of a lane's marker count, which is loaded before it is read.
 - The bench checks weighted round-robin by its proportions over whole rounds,
   not pick by pick.
-- Clock leaf nets on M2 to M5 rely on lowering their guides after global
-  routing, and have not been measured on a routed database. A window check
-  of the grid with the kit's deck showed V7.M8.AUX.2 markers at the M7 to M8
-  vias, which the whole-block DRC has not yet judged.
-- The RTL is not frozen.
+- The kit has no antenna rules, so the antenna checks judge nothing.
+- The size is 86,159 cells against the plan's 50,000.
 
 ## Running
 
