@@ -227,3 +227,50 @@ chain hop ("forks"). A chain ends only at a scan output now, and the scan
 shift simulation, which follows every chain bit by bit, had shifted all 16
 chains on the same netlist. The missing padding comes from the global route
 stage, which legalized its repairs without setting the padding.
+
+Sign-off on the final stage, before the ECO
+-------------------------------------------
+
+``signoff run signoff/balta_frm.toml -j 7`` in the second clone (2d8bfc8),
+on the database above. Lines from its output::
+
+   PASS  lock, size, structure, design, bench (16 of 16), equiv, coverage,
+         placement, grid, macros, crossings (12 of 12), lvs (7 of 7),
+         gatesim (24 of 24), mutants, parasitics, corners, drc (3 of 3)
+   FAIL  power        3 of 4 items passed
+         fail period/ring_clk: the workload test=workload runs ring_clk at
+         5.3 ns, and the mode func signs it off at 20 ns
+   ERROR ir           0 of 1 items passed (the same cause)
+   FAIL  electrical   10 of 13 items passed
+         fail slew/func/SS: 7 pins over; worst u_tx/u_txq/_15047_/A3
+         0.3213 ns (at most 0.32)
+         fail port_buffers: 9 ports meet logic with no buffer or pad between
+   FAIL  slack        28 of 36 items passed
+         fail hold/func/FF: -0.019683 ns, u_rx/g_lane[3].u_lane/g_entry[1].
+         value[72]$_DFF_P_/QN to ...g_entry[0].value[72]$_DFF_P_/SI
+         fail setup/shift/SS: -2.4799 ns, rst_n to
+         u_ring/u_core_reset_sync/stage1$_SDFF_PP0_/D
+
+Setup in the functional mode holds at every corner. What followed:
+
+- Power and IR drop: the workload now runs with ``+ring_ns=20``
+  (``[power]`` in the configuration), and the bench's watchdog grows with
+  the ring period, since that run hit it at 60,000 cycles.
+- Shift: the shift constraints hold both resets inactive, as the tester
+  does while it shifts, so no path starts at a reset port there. Early
+  sign-off (sdc, constrained, exceptions) and the crossings check pass with
+  it, and the crossing entry for the resets in shift is gone.
+- Hold on the scan hops, the slew misses and the port buffers stand in
+  ``signoff/pending``. The ECO stage repairs hold; the slew and the port
+  buffers need electrical repair after global route and buffered ports,
+  which no stage yet has.
+
+Gate simulation from random starts first failed on the synthesized netlist
+("txl valid 11101000 while the core is in reset" at cycle 1), because the
+bench took both resets as asserted before it had sampled them. It now takes
+them as inactive until sampled, and all 24 gate-level runs pass.
+
+Not done in this session: the ECO stage, final stage and sign-off of the
+``make signoff`` run itself, which were still running when this record was
+written (the ECO's detailed route, after it moved 689 cells and took the
+wires off 1,254 nets), and the hand-off views.
