@@ -274,3 +274,36 @@ Not done in this session: the ECO stage, final stage and sign-off of the
 ``make signoff`` run itself, which were still running when this record was
 written (the ECO's detailed route, after it moved 689 cells and took the
 wires off 1,254 nets), and the hand-off views.
+
+ECO
+---
+
+The second ``make signoff`` went on from the routed database into the ECO
+stage. Its first attempt stopped at the placement check: 379 cells of the
+routed design already lacked their padding (DPL-0033), because the global
+route stage had legalized its repairs without it. With the ECO placing every
+cell freely in that case (2d306af), the stage ran through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (extracted, SS and FF)
+     - routed
+     - after the ECO
+   * - setup WNS, SS (ps)
+     - +12.2
+     - +11.4
+   * - hold WNS, SS (ps)
+     - +19.0
+     - +19.0
+   * - hold WNS / TNS, FF (ps)
+     - -19.7 / -22.8
+     - +4.6 / 0
+   * - DRC violations
+     - 0
+     - 0
+
+Hold repair found 24 endpoints and added two hold buffers; no endpoint was
+left for the buffers in front of leftover pins. Placement moved 689 cells,
+and 1,254 nets lost their wires and were routed again (3,324 violations
+after the first pass of the router, none at the end).

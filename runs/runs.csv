@@ -14,3 +14,4 @@ route_first,f9950c2 with NUM_CARRIERS=16,global route probe (3 overflow iteratio
 full_c16,ade1057 (flow e942cfd),clock tree,0.0016,0.0,-0.050,,,26283
 full_c16,ade1057 (flow e942cfd),global route,-0.0008,-0.0008,-0.024,0,,26384
 full_c16,ade1057 (flow f9753db),detailed route,0.0122,0.0,-0.020,0,0,26384
+full_c16,ade1057 (flow 2d306af),ECO,0.0114,0.0,0.0046,,0,
