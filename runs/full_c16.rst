@@ -251,7 +251,20 @@ on the database above. Lines from its output::
          fail setup/shift/SS: -2.4799 ns, rst_n to
          u_ring/u_core_reset_sync/stage1$_SDFF_PP0_/D
 
-Setup in the functional mode holds at every corner. What followed:
+The run ended ``SIGNOFF FAIL balta_frm (not signed off): 22 passed; failed:
+rtl, power, ir, slack, clocks, electrical, record``, since the pending list
+of that clone did not yet hold these misses. Also failed:
+
+- clocks: 65 of 17,778 register clock pins over 60 ps at TT, worst 205.2 ps
+  at ``u_rx/g_lane[2].u_lane/g_entry[3].value[47]``
+- rtl: 36 of 17,769 registers' next states differ from the RTL, and 15 RTL
+  registers have no partner in the netlist (``u_rx.u_timebase.offset[5]``,
+  ``u_rx.u_store.g_bank[3].u_bank.enable`` and others)
+- record: ``runs/signoff.csv`` holds no recorded run
+
+Figures of the run: 84,380 synthesized cells, die 51,790 um2, core
+49,724 um2, cell area 14,902 um2, 640,350 um of wire. Setup in the
+functional mode holds at every corner. What followed:
 
 - Power and IR drop: the workload now runs with ``+ring_ns=20``
   (``[power]`` in the configuration), and the bench's watchdog grows with

@@ -28,7 +28,7 @@ and the records are in `runs/full_c16.rst`.
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
 | core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack >= 0 in func at SS, TT and FF; +12.2 ps at SS in the flow's own extraction | `full_c16`, ade1057 (flow 2d8bfc8, before the ECO) |
-| hold | slack >= 0 | missed in func at TT (-4.6 ps) and FF (-19.7 ps) on three scan-input hops; the ECO stage is there to mend them | `full_c16`, before the ECO |
+| hold | slack >= 0 | sign-off before the ECO: -4.6 ps at TT and -19.7 ps at FF on three scan-input hops; after the ECO +4.6 ps at FF and +11.8 ps at TT in the flow's extraction, not yet signed off | `full_c16` |
 | ring clock | 20 ns | met in func | `full_c16` |
 | scan shift | 5 ns | missed in shift by 2.48 ns at SS from `rst_n` into the ring's core-reset synchronizer; the shift SDC now holds both resets inactive (5a216df and later) | `full_c16` |
 | port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check | `full_c16` |
@@ -60,11 +60,15 @@ configuration copies do not scale with it.
   clean checkout reached the routed database, then stopped at the final
   stage (see `runs/full_c16.rst`). The sign-off command and the own checks
   were run on the final stage of that routed database before its ECO.
-- Sign-off misses of that run, each in `signoff/pending`: hold at TT and FF
-  on three scan-input hops, shift-mode paths from `rst_n`, seven pins 1 ps
-  over the 320 ps slew limit at SS, nine ports that meet logic without a
-  buffer, and power and IR drop, which the workload's 5.3 ns ring clock kept
-  from being judged.
+- Sign-off misses of that run (`SIGNOFF FAIL`, 22 checks passed), each in
+  `signoff/pending`: hold at TT and FF on three scan-input hops (met after
+  the ECO in the flow's figures), 65 register clock pins over 60 ps at TT,
+  seven pins 1 ps over the 320 ps slew limit at SS, nine ports that meet
+  logic without a buffer, 36 registers whose next state differs from the
+  RTL where synthesis removed or merged registers, and no recorded run.
+  Shift-mode paths from `rst_n` and the power workload's ring period are
+  fixed in the constraints and the configuration, and wait for the next
+  run.
 - Own-check misses: 378 cells without their padding (the global route stage
   legalized without it, fixed for the next rebuild), 5.3% of the trunk
   clock wiring off M6/M7 and 412 um of leaf clock wiring above M5, and no
