@@ -320,3 +320,12 @@ Hold repair found 24 endpoints and added two hold buffers; no endpoint was
 left for the buffers in front of leftover pins. Placement moved 689 cells,
 and 1,254 nets lost their wires and were routed again (3,324 violations
 after the first pass of the router, none at the end).
+
+The final stage on the ECO's database (make signoff, full1 clone) gives
+setup +11.4 ps at SS, hold +19.0 ps at SS, +11.8 ps at TT and +4.6 ps at FF
+with its own extraction. Own checks on that final database, run beside the
+sign-off command: floorplan and chains pass (chain length open), SLVT share
+passes, the scan shift simulation passes on all 16 chains (128 s), and
+conformance now finds every one of the 25,347 qualifying cells padded, with
+94.65% of the trunk clock wiring on M6/M7 (844.6 um off) and 430.0 um of
+leaf clock wiring above M5. The padding row left signoff/pending.

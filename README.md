@@ -40,9 +40,9 @@ and the records are in `runs/full_c16.rst`.
 | bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | signoff coverage `c16mut`, d7226c2 |
 | SLVT share | <= 28% of instances | 4.95% of 883,615 instances (8.88% of logic cells) | `full_c16` |
 | static IR drop | <= 2% per rail | not judged by sign-off: the workload ran the ring clock at 5.3 ns (fixed in 5a216df); 0.41% estimate at floorplan | `floorplan`, 65fb6ed |
-| clock wiring above the last stage on M6/M7 | all | 94.7% of 15,790 um (open) | `full_c16` |
+| clock wiring above the last stage on M6/M7 | all | 94.65% of 15,782 um after the ECO (open) | `full_c16` |
 | block shapes on reserved M6/M7 tracks | 0 | 0 | `full_c16` |
-| padding on cells with five or more signal pins | every instance | 24,969 of 25,347 (open) | `full_c16` |
+| padding on cells with five or more signal pins | every instance | 25,347 of 25,347 after the ECO (24,969 before it) | `full_c16` |
 | starting utilization | 48% | 47.7% | `full_c16` |
 | planned size | about 50,000 instances | 86,159 cells after placement (ceiling 100,000) | `place_c16`, f9950c2 |
 | scan chains | 16, at most 1,100 flops | 16; 13 core chains of 1,193 or 1,194 flops (open); all 17,778 flops shift in simulation | `full_c16` |
@@ -69,10 +69,11 @@ configuration copies do not scale with it.
   Shift-mode paths from `rst_n` and the power workload's ring period are
   fixed in the constraints and the configuration, and wait for the next
   run.
-- Own-check misses: 378 cells without their padding (the global route stage
-  legalized without it, fixed for the next rebuild), 5.3% of the trunk
-  clock wiring off M6/M7 and 412 um of leaf clock wiring above M5, and no
-  clock-path transition limit in the SDC (worst clock pin 206 ps).
+- Own-check misses: 5.35% of the trunk clock wiring off M6/M7 and 430 um of
+  leaf clock wiring above M5, and no clock-path transition limit in the SDC
+  (worst clock pin 206 ps). The 378 cells that the global route stage left
+  without padding were placed again by the ECO, and that stage now sets the
+  padding itself.
 - Scan chains: the 13 core chains hold 1,194 flops against the plan's
   1,100 (`scan_chain_length`). The 16 scan ports allow no more chains.
 - Four mutants survive the bench. Each changes nothing that a port can show:
