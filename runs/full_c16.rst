@@ -329,3 +329,30 @@ passes, the scan shift simulation passes on all 16 chains (128 s), and
 conformance now finds every one of the 25,347 qualifying cells padded, with
 94.65% of the trunk clock wiring on M6/M7 (844.6 um off) and 430.0 um of
 leaf clock wiring above M5. The padding row left signoff/pending.
+
+Sign-off after the ECO
+----------------------
+
+The ``make signoff`` run went on into ``signoff run signoff/balta_frm.toml
+-j 8`` on the final database after the ECO (clone at 2d8bfc8 with the
+changed files of 84728a8 checked out: shift constraints, configuration,
+bench watchdog, pending list and the two checks). What it had printed when
+this record was written, 59 minutes in::
+
+   PASS  lock, size, structure, design, bench, equiv, coverage, grid,
+         placement, gatesim (24 of 24), mutants, lvs (7 of 7), crossings,
+         power (4 of 4), drc (3 of 3), macros, corners, rtl (7 of 7)
+   OPEN  electrical   10 of 13 items passed (slew 6 pins at SS, port_buffers)
+   FAIL  slack        36 of 39 items passed
+         fail pending/hold/func/TT: nothing fails under the pending row
+         balta_frm:slack:hold/func/TT: remove the row
+         (and the same for hold/func/FF and hold/shift/FF)
+
+So after the ECO every slack item passes in both modes at every corner, the
+shift-mode paths from ``rst_n`` are gone, and power is judged. The three
+hold rows have left ``signoff/pending``. The RTL comparison passed here;
+before the ECO it found 36 registers whose next states differed, on a
+netlist with the same registers, and the cause of that difference is not
+understood. IR drop, clocks, routing, goals and record had not been printed
+yet, nor had the own checks, the routed picture and the views of this
+make run, so the run's verdict is not recorded here.
