@@ -5,30 +5,7 @@ set config [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "signoff/balta_
 set misses 0
 
 # OPEN ITEMS
-# A miss whose key is listed in signoff/pending prints as open and does not
-# fail the check. A listed key under which nothing fails is itself a miss.
-set pending_keys {}
-if {[file exists signoff/pending]} {
-  set stream [open signoff/pending]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s*([A-Za-z0-9_]+)\s} $line -> key]} {
-      lappend pending_keys $key
-    }
-  }
-  close $stream
-}
-set open_keys {}
-
-proc miss {message {key ""}} {
-  global misses pending_keys open_keys
-  if {$key ne "" && [lsearch -exact $pending_keys $key] >= 0} {
-    puts "OPEN $key: $message"
-    lappend open_keys $key
-    return
-  }
-  puts "MISS $message"
-  incr misses
-}
+source [file join [file dirname [info script]] open_items.tcl]
 
 # MODES
 # The modes and their constraints are those of the sign-off configuration,
@@ -112,12 +89,7 @@ foreach {mode sdc_files} $modes {
   }
 }
 
-foreach key {clock_pin_slew clock_path_limit} {
-  if {[lsearch -exact $pending_keys $key] >= 0 && [lsearch -exact $open_keys $key] < 0} {
-    puts "MISS $key is listed in signoff/pending but nothing fails under it"
-    incr misses
-  }
-}
+report_stale_keys {clock_pin_slew clock_path_limit}
 if {$misses > 0} {
   puts "CLOCK SLEW CHECK FAIL: $misses misses"
   exit 1

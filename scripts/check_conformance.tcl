@@ -7,30 +7,7 @@ set unrouted 0
 set unplaced_cells 0
 
 # OPEN ITEMS
-# A miss whose key is listed in signoff/pending prints as open and does not
-# fail the check. A listed key under which nothing fails is itself a miss.
-set pending_keys {}
-if {[file exists signoff/pending]} {
-  set stream [open signoff/pending]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s*([A-Za-z0-9_]+)\s} $line -> key]} {
-      lappend pending_keys $key
-    }
-  }
-  close $stream
-}
-set open_keys {}
-
-proc miss {message {key ""}} {
-  global misses pending_keys open_keys
-  if {$key ne "" && [lsearch -exact $pending_keys $key] >= 0} {
-    puts "OPEN $key: $message"
-    lappend open_keys $key
-    return
-  }
-  puts "MISS $message"
-  incr misses
-}
+source [file join [file dirname [info script]] open_items.tcl]
 
 if {[catch {read_db $database} error]} {
   puts "MISS cannot read $database: $error"
@@ -400,12 +377,7 @@ if {$routed_clock == 0} {
 }
 
 # RESULT
-foreach key {reserved_track_shapes padding clock_trunk_layers clock_leaf_layers} {
-  if {[lsearch -exact $pending_keys $key] >= 0 && [lsearch -exact $open_keys $key] < 0} {
-    puts "MISS $key is listed in signoff/pending but nothing fails under it"
-    incr misses
-  }
-}
+report_stale_keys {reserved_track_shapes padding clock_trunk_layers clock_leaf_layers}
 if {$misses > 0} {
   puts "CONFORMANCE FAIL: $misses misses"
   exit 1

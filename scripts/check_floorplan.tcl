@@ -8,31 +8,7 @@ set misses 0
 set undecided {}
 
 # OPEN ITEMS
-# A miss whose key is listed in signoff/pending prints as open and does not
-# fail the check. A listed key under which nothing fails is itself a miss,
-# so no stale row stays in the list.
-set pending_keys {}
-if {[file exists signoff/pending]} {
-  set stream [open signoff/pending]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s*([A-Za-z0-9_]+)\s} $line -> key]} {
-      lappend pending_keys $key
-    }
-  }
-  close $stream
-}
-set open_keys {}
-
-proc miss {message {key ""}} {
-  global misses pending_keys open_keys
-  if {$key ne "" && [lsearch -exact $pending_keys $key] >= 0} {
-    puts "OPEN $key: $message"
-    lappend open_keys $key
-    return
-  }
-  puts "MISS $message"
-  incr misses
-}
+source [file join [file dirname [info script]] open_items.tcl]
 
 proc um {value} {
   return [format %.3f [ord::dbu_to_microns $value]]
@@ -536,12 +512,7 @@ if {!$stitched} {
 }
 
 # RESULT
-foreach key {scan_chain_length} {
-  if {[lsearch -exact $pending_keys $key] >= 0 && [lsearch -exact $open_keys $key] < 0} {
-    puts "MISS $key is listed in signoff/pending but nothing fails under it"
-    incr misses
-  }
-}
+report_stale_keys {scan_chain_length}
 if {$misses > 0} {
   puts "FLOORPLAN CHECK FAIL: $misses misses"
   exit 1

@@ -2,30 +2,7 @@ set misses 0
 set limit_pct 28.0
 
 # OPEN ITEMS
-# A miss whose key is listed in signoff/pending prints as open and does not
-# fail the check. A listed key under which nothing fails is itself a miss.
-set pending_keys {}
-if {[file exists signoff/pending]} {
-  set stream [open signoff/pending]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s*([A-Za-z0-9_]+)\s} $line -> key]} {
-      lappend pending_keys $key
-    }
-  }
-  close $stream
-}
-set open_keys {}
-
-proc miss {message {key ""}} {
-  global misses pending_keys open_keys
-  if {$key ne "" && [lsearch -exact $pending_keys $key] >= 0} {
-    puts "OPEN $key: $message"
-    lappend open_keys $key
-    return
-  }
-  puts "MISS $message"
-  incr misses
-}
+source [file join [file dirname [info script]] open_items.tcl]
 
 # DATABASE
 # A database already in memory is checked as it stands, so a test case can
@@ -105,12 +82,7 @@ if {$share > $limit_pct} {
 }
 
 # RESULT
-foreach key {slvt_share} {
-  if {[lsearch -exact $pending_keys $key] >= 0 && [lsearch -exact $open_keys $key] < 0} {
-    puts "MISS $key is listed in signoff/pending but nothing fails under it"
-    incr misses
-  }
-}
+report_stale_keys {slvt_share}
 if {$misses > 0} {
   puts "SLVT CHECK FAIL: $misses misses"
   exit 1
