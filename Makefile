@@ -18,11 +18,13 @@ all: place
 # STAGE STAMPS
 # A stage reruns when the content of its inputs changes, never on a date.
 # The stamp holds the hashes of the input files and the settings, and is
-# rewritten only when they differ, so make sees it as new only then.
+# rewritten only when they differ, so make sees it as new only then. Each
+# make process writes its own temporary file, since the parallel parts of
+# make signoff resolve the same stamps at once.
 define stamp
 	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+	@t=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$t; \
+	  if cmp -s $$t $@; then rm $$t; else mv $$t $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
 # SYNTHESIS
@@ -142,7 +144,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sum
 eco: $(BUILD)/6_eco.odb
 
 $(STAMPS)/eco.sum: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$(BUILD)/6_route.odb flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/scripts/mend_hold.tcl flow/scripts/extract.tcl flow/stages/eco.tcl constraints/func.sdc,)
+	$(call stamp,$(BUILD)/6_route.odb flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/scripts/mend_hold.tcl flow/scripts/extract.tcl flow/scripts/split_clock_leaves.tcl flow/stages/eco.tcl constraints/func.sdc,)
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sum
 	rm -f $@

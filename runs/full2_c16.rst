@@ -152,5 +152,109 @@ The own checks ran on the final database beside the sign-off command:
 The worst clock pin sits on another lane than in ``full_c16`` (209.3 ps),
 since which leaf nets global routing sends round the bank changes from
 run to run. The views (Liberty at SS, TT and FF, abstract LEF, netlist,
-SPEF, GDS and both modes' SDC) were written. The sign-off command, started
-at 13:57, had not printed its verdict when this record was written.
+SPEF, GDS and both modes' SDC) were written.
+
+Sign-off
+--------
+
+The sign-off command started at 13:57 and printed its verdict at 16:04
+(7,955 s, ``-j 8``); the whole ``make signoff`` ran in one invocation from
+08:34, about seven and a half hours, and its log holds no error line of make
+(with ``-k`` every part runs, and a failing one prints such a line; the
+exit status itself was not kept). The command's lines::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 85 s
+   PASS  structure    7 of 7 items passed, 96 s
+   PASS  design       14 of 14 items passed, 98 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 161 s
+   PASS  equiv        6 of 6 items passed, 210 s
+   PASS  coverage     3 of 3 items passed, 240 s
+   PASS  placement    4 of 4 items passed, 527 s
+   PASS  crossings    11 of 11 items passed, 683 s
+   PASS  gatesim      24 of 24 items passed, 843 s
+   PASS  grid         7 of 7 items passed, 860 s
+   PASS  lvs          7 of 7 items passed, 896 s
+   PASS  mutants      2 of 2 items passed, 1732 s
+   PASS  drc          3 of 3 items passed, 2392 s
+           note: the deck ran on 113 of the die's 561 windows; --seed draws others
+           note: 73677 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  macros       7 of 7 items passed, 3578 s
+   PASS  electrical   13 of 13 items passed, 3977 s
+   PASS  parasitics   3 of 3 items passed, 3977 s
+   PASS  slack        36 of 36 items passed, 3982 s
+   PASS  corners      11 of 11 items passed, 3982 s
+   PASS  rtl          7 of 7 items passed, 4154 s
+           note: not a full proof: 3 of 54733 compare points rest on 20000 random cycles
+   PASS  power        4 of 4 items passed, 5500 s
+   PASS  exceptions   3 of 3 items passed, 6922 s
+   PASS  constrained  19 of 19 items passed, 6924 s
+   OPEN  clocks       14 of 16 items passed, 6924 s
+           fail slew/func/TT: 147.89 ps (at most 60), u_rx/g_lane[3].u_lane/g_entry[3].value[68]$_DFF_P_/CLK; 31 of 17778 pins over
+           fail slew/shift/TT: 147.89 ps (at most 60), u_rx/g_lane[3].u_lane/g_entry[3].value[68]$_DFF_P_/CLK; 31 of 17778 pins over
+   PASS  sdc          21 of 21 items passed, 6925 s
+   PASS  ir           2 of 2 items passed, 7306 s
+   PASS  routing      6 of 6 items passed, 7955 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN balta_frm (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The two clock rows were open under the texts of run ``full_c16`` (65
+pins, worst 205.2 ps), which the clone carried; ``signoff/pending`` now
+gives this run's figures. The electrical group, open in ``full_c16`` (six
+pins up to 1.2 ps over the slew limit, nine bare ports), passed without a
+row: the port buffers and the 10% repair margin did what they were for.
+The RTL comparison passed in the whole run this time (7 of 7, 4,154 s).
+
+Figures from the command's report (``runs/signoff.csv`` holds the
+recorded ones):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +6.9 / +156.2 / +231.8 ps
+   * - hold slack, func, SS / TT / FF
+     - +23.3 / +14.8 / +4.0 ps
+   * - setup slack, shift, SS
+     - +739.5 ps (5 ns clock)
+   * - clock latency / skew / port skew, core clock at SS
+     - 345.6 / 123.3 / 41.2 ps
+   * - worst register clock pin at TT
+     - 147.9 ps, 31 of 17,778 pins over 60 ps
+   * - static IR drop, VDD
+     - 0.958% (6.71 mV)
+   * - power (workload, TT)
+     - 63.1 mW, of it 49.0 mW in the SRAM models, 5.2 mW clock
+   * - wire length / vias
+     - 641,283 um / 1,041,951
+   * - router violations / DRC violations
+     - 0 / 0 (113 of 561 windows)
+   * - cells placed / cell area / macro area
+     - 103,764 / 14,966 um2 / 11,236 um2 (53.2% of the core)
+   * - die / core
+     - 160.92 x 321.84 um (51,790 um2) / 156.60 x 317.52 um (49,724 um2)
+   * - coverage / mutants killed
+     - 98.7% lines, 97.8% branches / 96.7% (85.0% in control)
+
+The 31 pins over the limit are the same kind as in ``full_c16``: leaf
+nets with registers on both sides of receive bank 0. ASAP7 routes M2, M4
+and M6 east to west and M3, M5 and M7 north to south, and the SRAM
+blocks M1 to M4. A leaf net kept to M2 to M5 therefore has no layer on
+which it can cross the bank from west to east, and goes round its north
+end (``runs/full_c16.rst``). The fix is to give no leaf net sinks on both
+sides of a bank: its far sinks get a buffer of their own on the trunk
+net, which crosses on M6.
+
+The make run printed ``mv: cannot stat 'build/balta_frm/stamps/pdn.sum.new'``
+and ``pdn: inputs changed`` (and the same for every later stage) where the
+own checks, picture and views resolved their prerequisites at once: the
+parallel make processes shared one temporary stamp file. No stage was
+rebuilt (the stamps' content was unchanged and each stage's database kept
+its date), but the message was wrong; the stamp now writes a temporary
+file of its own per process.
+
+The routed picture is ``runs/full2_c16_route.png``.

@@ -10,12 +10,53 @@ source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set block [ord::get_db_block]
+source $platform_dir/restrict/clock_rules.tcl
+source flow/scripts/split_clock_leaves.tcl
+
+# Every cell's master and place before the ECO, to find what it changed.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# CLOCK LEAVES
+# Leaves with registers across an SRAM bank or beyond the reach of their
+# buffer are split here too (flow/scripts/split_clock_leaves.tcl), for a
+# tree built before the clock-tree stage did so. Their nets lose their
+# wires at once, so that extraction does not read wires to pins that have
+# left them; the new and moved buffers are legalized among locked cells.
+set split_nets [split_clock_leaves]
+foreach net $split_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {[llength $split_nets] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source $platform_dir/restrict/padding.tcl
+  set placed [expr {![catch {detailed_placement} message] && ![catch {check_placement} message]}]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$placed} {
+    utl::warn FLW 242 "Split clock leaves found no room among locked cells, placing again with all cells free: $message"
+    detailed_placement
+  }
+  check_placement -verbose
+}
 
 # GLOBAL ROUTES
 # Repair estimates the nets that it changes from global routes, and a routed
 # database read back holds none that it can use (RSZ-0074). The design is
 # routed globally again, as in its own stage, while its wires stay.
-source $platform_dir/restrict/clock_rules.tcl
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 pin_access
@@ -31,10 +72,6 @@ report_stage_figures eco_start
 # nets on them lose their wires and are routed again. Pin swaps and buffer
 # removal would change nets without a new or resized cell to mark them, so
 # they are off.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
 global_route -start_incremental
 # Electrical repair on the extracted wires, with the margin of the global
 # route stage, before timing repair.
@@ -78,6 +115,9 @@ foreach inst [$block getInsts] {
 }
 
 set nets {}
+foreach net $split_nets {
+  dict set nets [$net getName] $net
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
