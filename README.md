@@ -11,50 +11,53 @@ slot table, weights, delays and address map and reads back the status
 counters. The block is one flat level, `balta_frm`, on ASAP7 at 1.10592 GHz
 (904 ps), with full scan and clock gating, built for `NUM_CARRIERS` = 16.
 
-<img src="runs/full_c16_route.png" width="150" alt="routed layout">
+<img src="runs/full2_c16_route.png" width="150" alt="routed layout">
 
-The picture is the routed design of run `full_c16` (supply nets hidden): the
+The picture is the routed design of run `full2_c16` (supply nets hidden): the
 transmit banks along the north edge, the receive banks along the south edge,
 both rows against the east edge, and the lanes' logic along the west edge.
 
-**Status: not signed off.** The RTL is frozen at ade1057. The first full
-pass (run `full_c16`) placed, clocked and routed the design with no DRC
-violation from the router, and every sign-off group and the project's own
-checks ran on its final database after the ECO, in two parts (see
-`runs/full_c16.rst`). A rebuild by `make signoff` from a clean clone of
-4e8d925 (run `full2_c16`, with port buffers and electrical repair margins)
-is under way. It routed with no violation, and after its ECO setup is
-+4.2 ps at SS and hold +4.0 ps at FF in the flow's extraction, with no DRC
-violation. Its final stage and sign-off were still running when this was
-written; its stages are in `runs/full2_c16.rst`. Open items
-stand in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at ade1057. `make signoff`
+ran end to end in one invocation from a clean clone of 4e8d925 with an
+empty build folder (run `full2_c16`, about seven and a half hours): every
+stage to the GDS, the sign-off command, the own checks, the picture and
+the views. The command's verdict is SIGNOFF OPEN: 27 groups pass and one
+is open, clocks, where 31 of 17,778 register clock pins are over the 60 ps
+slew limit at TT (worst 147.9 ps). Setup slack is +6.9 ps at SS and hold
++4.0 ps at FF, IR drop 0.96%, with no router or DRC violation
+(`runs/full2_c16.rst`, `runs/signoff.csv`). The slow clock pins sit on leaf
+nets that cannot cross an SRAM bank on the leaf layers; the clock-tree and
+ECO stages now split such leaves (af0c45c and later), and the runs that
+show the effect (`eco3_c16` on the routed database of `full2_c16`, and a
+new clean build `full3_c16`) are under way. Open items stand in
+`signoff/pending`.
 
 ## Targets and measured results
 
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack >= 0 in func at SS, TT and FF; +12.2 ps at SS in the flow's own extraction | `full_c16`, ade1057 (flow 2d8bfc8, before the ECO) |
-| hold | slack >= 0 | met: sign-off slack passes in both modes at every corner after the ECO (before it, -19.7 ps at FF on three scan-input hops) | `full_c16`, make signoff after the ECO |
-| register clock-pin slew at TT | <= 60 ps | 71 of 17,778 pins over, worst 207.4 ps (open; leaf nets routed round receive bank 0) | `full_c16` after the ECO |
-| port skew at port registers | as locked | core clock 40.2 ps at SS (at most 45.2 ps), passes at every corner in both modes | `full_c16` after the ECO |
-| ring clock | 20 ns | met in func | `full_c16` |
-| scan shift | 5 ns | missed in shift by 2.48 ns at SS from `rst_n` into the ring's core-reset synchronizer; the shift SDC now holds both resets inactive (5a216df and later) | `full_c16` |
-| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check | `full_c16` |
-| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`) | sign-off bench, `full_c16` |
-| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`) | sign-off bench, `full_c16` |
-| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full_c16` |
-| bench, gate simulation, mutants, coverage | pass | pass: 16 of 16 bench items, 24 of 24 gate-level runs (synthesized and final netlists), mutants and coverage | `full_c16` |
-| equivalence, crossings, LVS, DRC | pass | pass, before and after the ECO | `full_c16` |
-| bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | signoff coverage `c16mut`, d7226c2 |
-| SLVT share | <= 28% of instances | 4.95% of 883,615 instances (8.88% of logic cells) | `full_c16` |
-| static IR drop | <= 2% per rail | 0.96% on VDD (6.71 mV), 0.80% on VSS (5.63 mV), workload at the 20 ns ring clock | `full_c16` after the ECO, `signoff run --only ir,...` |
-| clock wiring above the last stage on M6/M7 | all | 94.65% of 15,782 um after the ECO (open) | `full_c16` |
-| block shapes on reserved M6/M7 tracks | 0 | 0 | `full_c16` |
-| padding on cells with five or more signal pins | every instance | 25,347 of 25,347 after the ECO (24,969 before it) | `full_c16` |
-| starting utilization | 48% | 47.7% | `full_c16` |
+| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack +6.9 ps at SS, +156.2 at TT, +231.8 at FF in func | `full2_c16`, ade1057 (flow 4e8d925), make signoff |
+| hold | slack >= 0 | met: +4.0 ps at FF, +14.8 at TT, +23.3 at SS, in both modes | `full2_c16`, make signoff |
+| register clock-pin slew at TT | <= 60 ps | 31 of 17,778 pins over, worst 147.9 ps (open; leaf nets routed round receive bank 0) | `full2_c16`, make signoff |
+| port skew at port registers | as locked | core clock 41.2 ps at SS (at most 45.2 ps), passes at every corner in both modes | `full2_c16`, make signoff |
+| ring clock | 20 ns | met in func | `full2_c16` |
+| scan shift | 5 ns | met: setup +739.5 ps at SS, hold +4.0 ps at FF in shift (in `full_c16`, before the shift SDC held both resets inactive, missed by 2.48 ns) | `full2_c16`, make signoff |
+| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full2_c16` |
+| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`) | sign-off bench, `full2_c16` |
+| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`) | sign-off bench, `full2_c16` |
+| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full2_c16` |
+| bench, gate simulation, mutants, coverage | pass | pass: 16 of 16 bench items, 24 of 24 gate-level runs (synthesized and final netlists), mutants (96.7%, 85.0% in control) and coverage | `full2_c16` |
+| equivalence, crossings, LVS, DRC | pass | pass (DRC on 113 of the die's 561 windows, as the command draws them) | `full2_c16` |
+| bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | `full2_c16`; in CI through `make test` |
+| SLVT share | <= 28% of instances | 4.94% of 882,307 instances (8.81% of logic cells) | `full2_c16`, own check |
+| static IR drop | <= 2% per rail | 0.96% on VDD (6.71 mV), workload at the 20 ns ring clock | `full2_c16`, make signoff |
+| clock wiring above the last stage on M6/M7 | all | 94.56% of 15,914.5 um (open) | `full2_c16`, own check |
+| block shapes on reserved M6/M7 tracks | 0 | 0 on 1,887 tracks | `full2_c16`, own check |
+| padding on cells with five or more signal pins | every instance | 25,347 of 25,347 | `full2_c16`, own check |
+| starting utilization | 48% | 47.69% (die 160.92 x 321.84 um, 51,790 um2; core 156.60 x 317.52 um) | `full2_c16`, own check |
 | planned size | about 50,000 instances | 86,159 cells after placement (ceiling 100,000) | `place_c16`, f9950c2 |
-| scan chains | 16, at most 1,100 flops | 16; 13 core chains of 1,193 or 1,194 flops (open); all 17,778 flops shift in simulation | `full_c16` |
-| router DRC | 0 | 0 violations after detailed routing | `full_c16` |
+| scan chains | 16, at most 1,100 flops | 16; 13 core chains of 1,193 or 1,194 flops (open); all 17,778 flops shift in simulation | `full2_c16`, own checks |
+| router DRC | 0 | 0 violations after detailed routing and after the ECO | `full2_c16` |
 
 The SRAM figures rest on the abstract, typical-only fakeram model and are
 estimates. The size is 68% over the plan. The carrier count moves it by less
@@ -64,26 +67,22 @@ configuration copies do not scale with it.
 
 ## Open items
 
-- `make signoff` has not yet given a verdict in one run. In run
-  `full_c16` the session ended during the sign-off command, and the groups
-  it had not reached were run afterwards with `--only`. Run `full2_c16`,
-  from a clean clone of 4e8d925, is the next attempt.
-- Sign-off after the ECO of `full_c16`: clocks (71 register clock pins over
-  60 ps at TT) and electrical (six pins up to 1.2 ps over the 320 ps slew
-  limit at SS, nine ports without a buffer) are open. The flow at 4e8d925
-  buffers every port and repairs with a 10% slew margin, so their rows left
-  `signoff/pending`; `full2_c16` will show whether that holds.
-- The clock-pin slew misses come from leaf nets whose registers lie on both
-  sides of receive bank 0, which global routing takes round the bank
-  (`runs/full_c16.rst`). The tree stage does not yet split such nets.
+- Clocks (sign-off, open in `full2_c16`): 31 register clock pins over
+  60 ps at TT. ASAP7 routes M2, M4 and M6 east to west, and an SRAM blocks
+  M1 to M4, so a leaf net kept to M2 to M5 cannot cross a bank and goes
+  round its end (`runs/full_c16.rst`, `runs/full2_c16.rst`). The ECO stage
+  (af0c45c) and the clock-tree stage (c8f33ac) now give registers across a
+  bank, or beyond 60 um, a leaf buffer of their own on the trunk net; in
+  `full2_c16` that covers all 31 pins. The rows left `signoff/pending`
+  with that change, so a run that still misses fails.
 - The RTL comparison failed once on the final database before the ECO (36
   registers paired otherwise) and passed when run again alone on the same
-  database; what made the first run differ is not known.
-- Own-check misses: 5.35% of the trunk clock wiring off M6/M7 and 430 um of
-  leaf clock wiring above M5, and no clock-path transition limit in the SDC
-  (worst clock pin 206 ps). The 378 cells that the global route stage left
-  without padding were placed again by the ECO, and that stage now sets the
-  padding itself.
+  database, and passed in `full2_c16`; what made the first run differ is
+  not known.
+- Own-check misses (`full2_c16`): 865.4 um (5.44%) of the trunk clock
+  wiring off M6/M7 and 513.9 um of leaf clock wiring above M5, and no
+  clock-path transition limit in the SDC (worst clock-network pin 150.3 ps
+  at SS).
 - Scan chains: the 13 core chains hold 1,194 flops against the plan's
   1,100 (`scan_chain_length`). The 16 scan ports allow no more chains.
 - Four mutants survive the bench. Each changes nothing that a port can show:
@@ -117,10 +116,12 @@ inputs changes.
 `signoff run signoff/balta_frm.toml` (every group, both modes, SS, TT and FF),
 the project's own checks, the routed picture and the hand-off views side by
 side, and fails if any of them fails. `make signoff SIGNOFF_FLAGS=--record`
-also renews `runs/signoff.csv`. It takes most of a working day on 15 cores:
-about 80 min for the tree, 110 for detailed routing, 90 for the ECO and two
-hours for the sign-off command (run `full_c16`). The block is one flat level, so the command's timing is already flat
-and no separate flat-timing script is needed. The own checks, each also a
+also renews `runs/signoff.csv`. It took seven and a half hours on 15 cores
+in run `full2_c16`: 17 min to placement, 74 for the tree, 31 for global
+routing, 106 for detailed routing, 72 for the ECO, 10 for the final stage
+and 2 h 13 min for the sign-off command (the own checks and views run
+beside it). The block is one flat level, so the command's timing is
+already flat and no separate flat-timing script is needed. The own checks, each also a
 target of its own:
 
 | target | check |
