@@ -27,7 +27,7 @@ slew limit at TT (worst 147.9 ps). Setup slack is +6.9 ps at SS and hold
 +4.0 ps at FF, IR drop 0.96%, with no router or DRC violation
 (`runs/full2_c16.rst`, `runs/signoff.csv`). The slow clock pins sit on leaf
 nets that cannot cross an SRAM bank on the leaf layers; the clock-tree and
-ECO stages now split such leaves (af0c45c and later), and the runs that
+ECO stages now split such leaves (55f6f79 and later), and the runs that
 show the effect (`eco3_c16` on the routed database of `full2_c16`, and a
 new clean build `full3_c16`) are under way. Open items stand in
 `signoff/pending`.
@@ -71,7 +71,7 @@ configuration copies do not scale with it.
   60 ps at TT. ASAP7 routes M2, M4 and M6 east to west, and an SRAM blocks
   M1 to M4, so a leaf net kept to M2 to M5 cannot cross a bank and goes
   round its end (`runs/full_c16.rst`, `runs/full2_c16.rst`). The ECO stage
-  (af0c45c) and the clock-tree stage (c8f33ac) now give registers across a
+  (55f6f79) and the clock-tree stage (c8f33ac) now give registers across a
   bank, or beyond 60 um, a leaf buffer of their own on the trunk net; in
   `full2_c16` that covers all 31 pins. The rows left `signoff/pending`
   with that change, so a run that still misses fails.
