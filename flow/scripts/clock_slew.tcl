@@ -34,8 +34,13 @@ set ::clock_path_limits {}
 rename set_max_transition sta_set_max_transition
 proc set_max_transition {args} {
   if {"-clock_path" in $args || "-data_path" ni $args} {
-    sta::parse_clk_cell_port_args [lindex $args end] clocks cells ports
-    set value [lindex $args end-1]
+    # The flags may stand on either side of the value.
+    set operands [lsearch -all -inline -not -glob $args -*]
+    if {[llength $operands] != 2 || ![string is double -strict [lindex $operands 0]]} {
+      utl::error FLW 226 "Cannot read set_max_transition $args."
+    }
+    lassign $operands value objects
+    sta::parse_clk_cell_port_args $objects clocks cells ports
     foreach clock $clocks {
       set name [get_name $clock]
       if {![dict exists $::clock_path_limits $name] || $value < [dict get $::clock_path_limits $name]} {
