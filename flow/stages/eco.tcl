@@ -73,11 +73,33 @@ report_stage_figures eco_start
 # removal would change nets without a new or resized cell to mark them, so
 # they are off.
 global_route -start_incremental
+
+# Repair builds each net's tree from its global route, and on some nets the
+# router's tree misses a pin (RSZ-0074 on a three-pin net in run eco3_c16),
+# which stops the command. Repair then runs on placement estimates, with the
+# extracted wires read over them again.
+proc repair_on_routes {args} {
+  global build_dir corners
+  if {![catch {uplevel 1 $args} message]} {
+    return
+  }
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  utl::warn FLW 243 "[lindex $args 0] stopped on a global route ($message), repairing on placement estimates."
+  utl::report "figure eco repair_on_placement_estimates 1"
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/6_eco_start.spef
+  }
+  uplevel 1 $args
+}
+
 # Electrical repair on the extracted wires, with the margin of the global
 # route stage, before timing repair.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_pin_swap -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_on_routes repair_design -slew_margin 10 -cap_margin 10
+repair_on_routes repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_pin_swap -skip_buffer_removal -verbose
+repair_on_routes repair_timing -hold -hold_margin 5 -verbose
 mend_hold 0 40 4 0
 
 set locked {}
