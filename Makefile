@@ -115,7 +115,7 @@ $(REPORTS)/place.png: $(BUILD)/4_place.odb flow/stages/image.tcl flow/stages/ima
 cts: $(BUILD)/5_cts.odb
 
 $(STAMPS)/cts.sum: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$(BUILD)/4_place.odb $(STAMPS)/platform.done flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/scripts/split_clock_leaves.tcl flow/stages/cts.tcl constraints/func.sdc,)
+	$(call stamp,$(BUILD)/4_place.odb $(STAMPS)/platform.done flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/stages/cts.tcl constraints/func.sdc,)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sum
 	rm -f $@
@@ -125,7 +125,7 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts.sum
 route: $(BUILD)/6_route.odb
 
 $(STAMPS)/global_route.sum: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$(BUILD)/5_cts.odb flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/stages/global_route.tcl flow/scripts/port_buffers.tcl constraints/func.sdc,)
+	$(call stamp,$(BUILD)/5_cts.odb flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/scripts/split_clock_leaves.tcl flow/stages/global_route.tcl flow/scripts/port_buffers.tcl constraints/func.sdc,)
 
 $(BUILD)/6_grt.odb: $(STAMPS)/global_route.sum
 	rm -f $@

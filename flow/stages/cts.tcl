@@ -116,15 +116,6 @@ foreach bank $banks {
   incr index
 }
 
-# CLOCK LEAVES ACROSS BANKS
-# A leaf whose registers lie across an SRAM bank from its buffer cannot
-# cross the bank on the leaf layers, and one that reaches far is slow: such
-# registers get a buffer of their own on the trunk net
-# (flow/scripts/split_clock_leaves.tcl). Legalization follows the repair.
-source $platform_dir/restrict/clock_rules.tcl
-source flow/scripts/split_clock_leaves.tcl
-split_clock_leaves
-
 # PROPAGATED CONSTRAINTS
 # The port budgets are measured from the mean clock arrival, so the
 # constraints are read again once the tree exists.

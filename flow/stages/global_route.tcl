@@ -13,6 +13,20 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # M6/M7. Leaves and signals route on M2 to M7; M1 serves pin access only,
 # and M8/M9 carry the grid.
 source $platform_dir/restrict/clock_rules.tcl
+
+# CLOCK LEAVES ACROSS BANKS
+# A leaf whose registers lie across an SRAM bank from its buffer cannot
+# cross the bank on the leaf layers, and one that reaches far is slow, so
+# such registers get a buffer of their own on the trunk net. This is done
+# here rather than in the tree stage: there, placement estimates of the
+# trunk's crossing gave up to 67 ps of skew that hold repair could not
+# close (one endpoint stuck at -67.7 ps through 11,000 iterations).
+source flow/scripts/split_clock_leaves.tcl
+if {[llength [split_clock_leaves]] > 0} {
+  source $platform_dir/restrict/padding.tcl
+  detailed_placement
+  check_placement -verbose
+}
 apply_clock_trunk_rule
 
 # CAPACITY
