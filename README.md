@@ -26,10 +26,11 @@ is open, clocks, where 31 of 17,778 register clock pins are over the 60 ps
 slew limit at TT (worst 147.9 ps). Setup slack is +6.9 ps at SS and hold
 +4.0 ps at FF, IR drop 0.96%, with no router or DRC violation
 (`runs/full2_c16.rst`, `runs/signoff.csv`). The slow clock pins sit on leaf
-nets that cannot cross an SRAM bank on the leaf layers; the clock-tree and
-ECO stages now split such leaves (55f6f79 and later), and the runs that
-show the effect (`eco3_c16` on the routed database of `full2_c16`, and a
-new clean build `full3_c16`) are under way. Open items stand in
+nets that cannot cross an SRAM bank on the leaf layers; the global route
+and ECO stages now split such leaves (55f6f79, af517f2), and the runs that
+show the effect (`eco3_c16`, the ECO onward on the routed database of
+`full2_c16`, and `full3_c16`, global routing onward on its tree) are under
+way. Open items stand in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -70,10 +71,12 @@ configuration copies do not scale with it.
 - Clocks (sign-off, open in `full2_c16`): 31 register clock pins over
   60 ps at TT. ASAP7 routes M2, M4 and M6 east to west, and an SRAM blocks
   M1 to M4, so a leaf net kept to M2 to M5 cannot cross a bank and goes
-  round its end (`runs/full_c16.rst`, `runs/full2_c16.rst`). The ECO stage
-  (55f6f79) and the clock-tree stage (c8f33ac) now give registers across a
-  bank, or beyond 60 um, a leaf buffer of their own on the trunk net; in
-  `full2_c16` that covers all 31 pins. The rows left `signoff/pending`
+  round its end (`runs/full_c16.rst`, `runs/full2_c16.rst`). The global
+  route stage (af517f2) and the ECO stage (55f6f79) now give registers
+  across a bank, or beyond 60 um, a leaf buffer of their own on the trunk
+  net; in `full2_c16` that covers all 31 pins. Done in the tree stage
+  instead, it left one hold endpoint at -67.7 ps that repair could not
+  close, so that attempt was stopped. The rows left `signoff/pending`
   with that change, so a run that still misses fails.
 - The RTL comparison failed once on the final database before the ECO (36
   registers paired otherwise) and passed when run again alone on the same
