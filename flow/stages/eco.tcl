@@ -148,6 +148,46 @@ foreach inst $changed {
     }
   }
 }
+
+# NEIGHBOURS
+# A cell beside a new or moved one can keep no pin access point while its
+# old wires stay (DRT-1231 in run eco3_c16, on a net that was not touched),
+# so the nets of every cell that abuts a changed cell are routed again too.
+proc add_cell_nets {inst nets_name} {
+  upvar $nets_name nets
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+}
+set gap [ord::microns_to_dbu 0.1]
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach other [dict get $rows $y] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= [$box xMin] - $gap && [$other_box xMin] <= [$box xMax] + $gap && $other ne $inst} {
+        add_cell_nets $other nets
+        incr neighbours
+      }
+    }
+  }
+}
+utl::report "figure eco neighbour_cells $neighbours"
+
 foreach net [dict values $nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -159,11 +199,40 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 lower_clock_leaf_guides
 
 # DETAILED ROUTE
+# Should a pin still find no access point (DRT-1231), the nets of its cell
+# lose their wires as well and the router runs again, at most three times.
 set_thread_count 12
 set_routing_layers -signal M2-M7
-detailed_route \
-  -output_drc $build_dir/reports/eco_drc.rpt \
-  -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt > 3 || [llength $pins] == 0} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "$message: no cell $inst_name"
+    }
+    utl::warn FLW 244 "No access point on $pin, routing the nets of [$inst getName] again (attempt $attempt)."
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+utl::report "figure eco route_attempts $attempt"
 utl::report "figure eco drc_violations [drt::detailed_route_num_drvs]"
 
 write_db $build_dir/6_eco.odb
