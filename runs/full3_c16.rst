@@ -1,0 +1,79 @@
+Run full3_c16: leaf split at global routing
+===========================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone, RTL ade1057,
+``NUM_CARRIERS`` = 16. The run differs from ``full2_c16`` only in the clock
+leaves: registers across an SRAM bank from their leaf buffer, or beyond
+60 um of it, get a buffer of their own on the trunk net
+(``flow/scripts/split_clock_leaves.tcl``).
+
+The clone started at c8f33ac, which split the leaves at the end of the
+tree stage. There the trunk's new crossings were timed on placement
+estimates, the tree's latency rose from 456 to 512 ps, and hold repair
+stopped improving at -67.7 ps on ``u_tx/u_timebase/search_from[36]`` while
+it went on adding buffers (3,490 after 11,000 iterations, TNS unchanged
+at -1,888.7 ps for the last 6,000). That attempt was stopped, and the split
+moved to the start of the global route stage (af517f2). The tree is then
+the same as in ``full2_c16``: placement gave a bit-identical database
+(sha256 ef3022dd...), so ``full2_c16``'s tree database and stamp were
+copied in, and the run went on from global routing at af517f2. Its
+checkout was moved to c2088f1 before the ECO stage; the commits between
+change no input of the stages before it.
+
+Global route
+------------
+
+The split touched the same leaves as in ``full2_c16``'s routed database:
+9 split and 23 moved at banks, 2 split by reach. Overflow stayed at zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - ``full2_c16``
+     - ``full3_c16``
+   * - setup WNS / TNS at SS before repair (ps)
+     - -71.2 / -4,301.9
+     - -30.3 / -1,548.9
+   * - hold WNS at SS / FF before repair (ps)
+     - -6.5 / -31.8
+     - -31.5 / -47.1
+   * - hold buffers
+     - 845
+     - 875
+   * - setup WNS / TNS at SS after repair (ps)
+     - -20.6 / -38.0
+     - -20.1 / -21.2
+   * - hold WNS at SS / FF after repair (ps)
+     - +19.1 / -22.4
+     - +24.6 / +6.3
+   * - area (um2)
+     - 26,444
+     - 26,451
+
+The clock pins were timed at TT on global-route parasitics in a separate
+session (the stage's own settings, global routing again on its database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins over 60 ps at TT, global routes
+     - ``full2_c16``
+     - ``full3_c16``
+   * - register and SRAM clock pins (of 17,786)
+     - 65, worst 229.1 ps
+     - 1, 67.6 ps (the clock pin of transmit bank 1)
+   * - clock buffer and gate inputs (of about 3,830)
+     - 19, worst 86.8 ps
+     - 57, worst 100.1 ps
+   * - setup skew, core clock at TT
+     - 228.3 ps
+     - 165.2 ps
+
+The register pins are what sign-off judges, and the split cleared them.
+The crossings moved up to the trunk, as intended, and the trunk nets that
+now reach across a bank (the transmit crossbar's channel clock root with
+11 buffer inputs over, the transmit queue's row clocks, receive lane 2's
+entry clocks) have slower edges at the next buffer's input. No sign-off
+check limits those pins, and the own clock-slew check has no SDC limit to
+hold them to.
