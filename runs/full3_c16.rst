@@ -77,3 +77,35 @@ now reach across a bank (the transmit crossbar's channel clock root with
 entry clocks) have slower edges at the next buffer's input. No sign-off
 check limits those pins, and the own clock-slew check has no SDC limit to
 hold them to.
+
+Detailed route
+--------------
+
+Detailed routing ended with no violation in its seventh pass (25,843
+after the first), and the flow's extraction read setup +1.2 ps at SS and
+hold +23.5 ps at SS and -4.3 ps at FF (TNS -31.2 ps), which the ECO
+repairs. The clock pins on that extraction (``6_route.spef``) at TT, timed
+in a separate session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins over 60 ps at TT, routed
+     - ``full2_c16`` (final)
+     - ``full3_c16`` (detailed route)
+   * - register clock pins (of 17,778)
+     - 31, worst 147.9 ps
+     - 0, worst 47.4 ps
+   * - SRAM clock pins (of 8)
+     - 0
+     - 0, worst 16.7 ps
+   * - clock buffer and gate inputs
+     - 20
+     - 47, worst 124.0 ps
+
+The buffer inputs over 60 ps sit on the roots of gated subtrees whose
+buffers now stand on both sides of a bank (``clknet_0_u_tx/u_txq/g_row[4].row_clk``
+at 124 ps, receive entry clocks of lanes 0, 4 and 6). The sign-off limit
+is on register clock pins, and every register pin is now within it; the
+slower edges at those buffers' inputs are a finding for the tree stage,
+which could give such roots a stronger driver.
