@@ -20,3 +20,5 @@ full2_c16,ade1057 (flow 4e8d925),global route,-0.0206,-0.0380,-0.022,0,,26444
 full2_c16,ade1057 (flow 4e8d925),detailed route,0.0042,0.0,-0.013,0,0,26444
 full2_c16,ade1057 (flow 4e8d925),ECO,0.0042,0.0,0.0040,,0,26447
 full2_c16,ade1057 (flow 4e8d925),sign-off (SIGNOFF OPEN: clocks),0.006864,0.0,0.003957,,0,
+full3_c16,ade1057 (flow af517f2),global route,-0.0201,-0.0212,0.0063,0,,26451
+full3_c16,ade1057 (flow af517f2),detailed route,0.0012,0.0,-0.0043,0,0,

@@ -26,11 +26,13 @@ is open, clocks, where 31 of 17,778 register clock pins are over the 60 ps
 slew limit at TT (worst 147.9 ps). Setup slack is +6.9 ps at SS and hold
 +4.0 ps at FF, IR drop 0.96%, with no router or DRC violation
 (`runs/full2_c16.rst`, `runs/signoff.csv`). The slow clock pins sit on leaf
-nets that cannot cross an SRAM bank on the leaf layers; the global route
-and ECO stages now split such leaves (55f6f79, af517f2), and the runs that
-show the effect (`eco3_c16`, the ECO onward on the routed database of
-`full2_c16`, and `full3_c16`, global routing onward on its tree) are under
-way. Open items stand in
+nets that cannot cross an SRAM bank on the leaf layers. The global route
+stage now gives registers across a bank their own leaf buffer (af517f2),
+and run `full3_c16`, from global routing onward on the same tree, routed
+with no violation and no register clock pin over 60 ps at TT (worst
+47.4 ps on the route's extraction, `runs/full3_c16.rst`). Its ECO, final
+stage and sign-off were still running when this was written, so the
+verdict above is still that of `full2_c16`. Open items stand in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -74,10 +76,18 @@ configuration copies do not scale with it.
   round its end (`runs/full_c16.rst`, `runs/full2_c16.rst`). The global
   route stage (af517f2) and the ECO stage (55f6f79) now give registers
   across a bank, or beyond 60 um, a leaf buffer of their own on the trunk
-  net; in `full2_c16` that covers all 31 pins. Done in the tree stage
+  net; in `full2_c16` that covers all 31 pins, and in `full3_c16` no
+  register clock pin is over after detailed routing. Done in the tree stage
   instead, it left one hold endpoint at -67.7 ps that repair could not
-  close, so that attempt was stopped. The rows left `signoff/pending`
-  with that change, so a run that still misses fails.
+  close, so that attempt was stopped. Done in the ECO on `full2_c16`'s
+  routed database (run `eco3_c16`), it stopped on RSZ-0074 and then on
+  DRT-1231; the ECO stage now works round both, untried so far. The rows
+  left `signoff/pending`, so a run that still misses fails.
+- Clock buffer inputs: with the split, 47 clock-network pins ahead of the
+  registers are over 60 ps at TT and 130 at SS in `full3_c16` (worst
+  124 ps, on roots of gated subtrees whose buffers stand on both sides of
+  a bank). No sign-off check limits them; they keep the SDC from taking a
+  60 ps clock-path limit (`clock_path_limit`).
 - The RTL comparison failed once on the final database before the ECO (36
   registers paired otherwise) and passed when run again alone on the same
   database, and passed in `full2_c16`; what made the first run differ is
