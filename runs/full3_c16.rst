@@ -109,3 +109,29 @@ at 124 ps, receive entry clocks of lanes 0, 4 and 6). The sign-off limit
 is on register clock pins, and every register pin is now within it; the
 slower edges at those buffers' inputs are a finding for the tree stage,
 which could give such roots a stronger driver.
+
+ECO
+---
+
+The ECO stage found no leaf left to split. On the route's extraction it
+repaired 97 hold endpoints, changed 28 cells, and routed the nets of those
+cells and of the 93 cells that abut them again (316 nets); detailed routing
+ended with no violation in one attempt (566, 8, 2 and 0 violations in its
+passes), so the DRT-1231 path was not needed. The flow's extraction after
+it::
+
+   figure eco setup_ss_wns_ps 1.9
+   figure eco hold_ss_wns_ps 23.5
+   figure eco hold_ff_wns_ps -0.7
+   figure eco hold_ff_tns_ps -0.7
+
+One hold endpoint is left at FF, the scan input of
+``u_tx/u_timebase/tick_ts[5]`` (-0.68 ps; the next is +3.83 ps). Its path
+was repaired with 5 ps of margin on the ECO's starting extraction, and
+the rerouting moved it by 5.7 ps. In ``full2_c16`` the flow's hold figure
+and sign-off's agreed within 0.1 ps, so sign-off's shift mode at FF can be
+expected to fail by about as much. A second, hold-only round on the routed
+database is the fix for the next run; it is not written yet.
+
+The final stage, the sign-off command and the own checks were running
+when this record was written.

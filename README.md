@@ -30,9 +30,11 @@ nets that cannot cross an SRAM bank on the leaf layers. The global route
 stage now gives registers across a bank their own leaf buffer (af517f2),
 and run `full3_c16`, from global routing onward on the same tree, routed
 with no violation and no register clock pin over 60 ps at TT (worst
-47.4 ps on the route's extraction, `runs/full3_c16.rst`). Its ECO, final
-stage and sign-off were still running when this was written, so the
-verdict above is still that of `full2_c16`. Open items stand in
+47.4 ps on the route's extraction, `runs/full3_c16.rst`). Its ECO ended
+with no DRC violation, setup +1.9 ps at SS and one scan-input hold
+endpoint at -0.7 ps at FF, which sign-off's shift mode is likely to fail.
+Its final stage and sign-off were still running when this was written, so
+the verdict above is still that of `full2_c16`. Open items stand in
 `signoff/pending`.
 
 ## Targets and measured results
