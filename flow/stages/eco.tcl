@@ -13,6 +13,24 @@ set block [ord::get_db_block]
 source $platform_dir/restrict/clock_rules.tcl
 source flow/scripts/split_clock_leaves.tcl
 
+proc add_cell_nets {inst nets_name} {
+  upvar $nets_name nets
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # Every cell's master and place before the ECO, to find what it changed.
 set before {}
 foreach inst [$block getInsts] {
@@ -26,11 +44,7 @@ foreach inst [$block getInsts] {
 # wires at once, so that extraction does not read wires to pins that have
 # left them; the new and moved buffers are legalized among locked cells.
 set split_nets [split_clock_leaves]
-foreach net $split_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+destroy_wires $split_nets
 if {[llength $split_nets] > 0} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -141,27 +155,13 @@ foreach net $split_nets {
   dict set nets [$net getName] $net
 }
 foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
+  add_cell_nets $inst nets
 }
 
 # NEIGHBOURS
 # A cell beside a new or moved one can keep no pin access point while its
 # old wires stay (DRT-1231 in run eco3_c16, on a net that was not touched),
 # so the nets of every cell that abuts a changed cell are routed again too.
-proc add_cell_nets {inst nets_name} {
-  upvar $nets_name nets
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
 set rows {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -188,11 +188,7 @@ foreach inst $changed {
 }
 utl::report "figure eco neighbour_cells $neighbours"
 
-foreach net [dict values $nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+destroy_wires [dict values $nets]
 utl::report "figure eco changed_cells [llength $changed]"
 utl::report "figure eco rerouted_nets [dict size $nets]"
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
@@ -224,12 +220,9 @@ for {set attempt 1} {1} {incr attempt} {
       error "$message: no cell $inst_name"
     }
     utl::warn FLW 244 "No access point on $pin, routing the nets of [$inst getName] again (attempt $attempt)."
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+    set ripped {}
+    add_cell_nets $inst ripped
+    destroy_wires [dict values $ripped]
   }
 }
 utl::report "figure eco route_attempts $attempt"
