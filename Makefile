@@ -307,6 +307,16 @@ own-cases: $(BUILD)/4_place.odb $(BUILD)/5_cts.odb own-view-cases
 	! DB=$(BUILD)/4_place.odb START_DB=$(BUILD)/1_floorplan.odb CONFIG=flow/config.mk \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PIN_DIR=flow/pins $(OPENROAD) tests/cases/chain_unbalanced.tcl
 	! DB=$(BUILD)/5_cts.odb THREADS=$(THREADS) $(OPENROAD) tests/cases/clock_skew_leaf_delayed.tcl
+	mkdir -p $(CASES)
+	DB=$(BUILD)/5_cts.odb PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(CASES)/reserved_track_wire.odb \
+	  $(OPENROAD) tests/cases/reserved_track_wire.tcl
+	! DB=$(CASES)/reserved_track_wire.odb PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(CONFORMANCE_LIBS)" \
+	  $(OPENROAD) scripts/check_conformance.tcl > $(CASES)/reserved_track_wire.log
+	grep -x 'reserved_track_shapes: 1 (signal wire 1)' $(CASES)/reserved_track_wire.log
+	! DB=$(CASES)/reserved_track_wire.odb START_DB=$(BUILD)/1_floorplan.odb CONFIG=flow/config.mk \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PIN_DIR=flow/pins \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(CASES)/wire_above_m7.log
+	grep 'routed_signal_nets: 1, shapes above M7: 2$$' $(CASES)/wire_above_m7.log
 
 own-view-cases: $(STAMPS)/views.done
 	python3 tests/cases/pin_order_swapped.py $(VIEWS)/balta_frm.lef $(CASES)/pin_order_swapped.lef

@@ -23,62 +23,42 @@ set die [$block getDieArea]
 
 # WIRE SEGMENTS
 # Returns {layer x1 y1 x2 y2} for every wire segment of a routed net, and the
-# metal boxes of its vias as {layer x1 y1 x2 y2 via}.
+# metal boxes of its vias as {layer x1 y1 x2 y2 via}. The path iterator gives
+# each shape on its own layer. A wire need not climb: once extraction has
+# ordered a net's wire into one tree (as the ECO stage's session does), a
+# path runs down through a via as often as up, so the layer after a via is
+# not always the via's top layer, and reading it so put M6 segments on M7 in
+# run full3_c16.
 proc wire_shapes {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return {}
   }
   set shapes {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer ""
-  set last {}
-  set width 0
-  while {1} {
-    set opcode [$decoder next]
-    switch -- $opcode {
-      0 - 1 - 2 {
-        set layer [$decoder getLayer]
-        set last {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend shapes [list [[$shape getTechLayer] getName] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
       }
-      4 - 5 {
-        set point [$decoder getPoint]
-        if {[llength $last] == 2 && [lindex $point 0] ne "" && $layer ne "NULL"} {
-          lassign $last x1 y1
-          lassign $point x2 y2
-          set half [expr {[$layer getWidth] / 2}]
-          lappend shapes [list [$layer getName] \
-            [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
-            [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
-        }
-        set last [lrange $point 0 1]
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
       }
-      6 - 7 {
-        if {$opcode == 7} {
-          set via [$decoder getTechVia]
-          set boxes [$via getBoxes]
-          set top [$via getTopLayer]
-        } else {
-          set via [$decoder getVia]
-          set boxes [$via getBoxes]
-          set top [$via getTopLayer]
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        set box_layer [$box getTechLayer]
+        if {[$box_layer getType] eq "ROUTING"} {
+          lappend shapes [list [$box_layer getName] \
+            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via]
         }
-        if {[llength $last] == 2} {
-          lassign $last x y
-          foreach box $boxes {
-            set box_layer [$box getTechLayer]
-            if {[$box_layer getType] eq "ROUTING"} {
-              lappend shapes [list [$box_layer getName] \
-                [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via]
-            }
-          }
-        }
-        set layer $top
-      }
-      12 {
-        break
       }
     }
   }

@@ -316,20 +316,34 @@ foreach net [$block getNets] {
     continue
   }
   incr routed
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != 12} {
-    if {$opcode in {0 1 2}} {
-      set layer [$decoder getLayer]
+  # Each shape on its own layer: a wire that extraction has ordered into one
+  # tree runs down through vias as well as up, so a path's starting layer
+  # does not tell where its later shapes lie.
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
       if {[$layer getRoutingLevel] > 7} {
         incr high_wires
       }
     }
   }
 }
-puts "routed_signal_nets: $routed, paths above M7: $high_wires"
+puts "routed_signal_nets: $routed, shapes above M7: $high_wires"
 if {$high_wires > 0} {
-  miss "$high_wires signal paths above M7"
+  miss "$high_wires signal shapes above M7"
 }
 
 # SCAN CHAINS
