@@ -241,9 +241,10 @@ in ``make signoff`` at 01c0338:
    * - floorplan and scan
      - PASS (13 core chains of 1,193 or 1,194, ring chains 752 or 753)
    * - conformance
-     - FAIL: 4,652 signal shapes on reserved M6/M7 tracks, on 2,129 nets;
-       trunk wiring 95.95% of 17,510.8 um on M6/M7 (708.8 um off, open);
-       leaf wiring 45.1 um above M5 (open); padding 25,347 of 25,347
+     - FAIL as run at 01c0338, on a misreading of the check's own (see
+       below). With the reading fixed (342af2d): PASS, 0 shapes on reserved
+       tracks; trunk wiring 94.98% of 17,280.6 um on M6/M7 (867.7 um off,
+       open); leaf wiring 41.4 um above M5 (open); padding 25,347 of 25,347
    * - SLVT share
      - PASS, 4.96% of 882,139 instances
    * - clock-pin slew
@@ -255,17 +256,28 @@ in ``make signoff`` at 01c0338:
    * - reset to known state
      - PASS on RTL and netlist
 
-The reserved-track shapes are new. The routed database before the ECO has
-none (the same count on ``6_route.odb`` gives 0 and 1,887 obstructions),
-``6_eco.odb`` has all 4,652, and they lie on nets that the ECO did not
-touch, such as ``clk`` and ``ring_clk``. The obstructions are still in the
-database. The ECO of ``full2_c16``, which left 0, routed without the
-``pin_access`` and ``global_route`` that the ECO now runs first in the same
-session (206e6b1). The shapes are the router's own: ``clk`` has a new M6 segment in
-``6_eco.odb`` from its pin (x 0.24 to 8.10 um at y 160.90 um) that
-``6_route.odb`` lacks, so the ECO's router rerouted it, and two of its M7
-shapes now lie on reserved tracks, with no violation reported. The cause is not found yet, and the ECO must not be used for a
-release until it is.
+The 4,652 reserved-track shapes were the check's, not the router's. The
+ECO stage extracts its wires in the same session in which it writes
+``6_eco.odb``, and extraction orders every net's wire into one tree, in
+which a path runs down through a via as often as up. The check took the
+layer after each via to be the via's top layer, so an M6 segment after a
+V6 via coming down from M7 was read as M7, and a horizontal M7 segment
+crosses the reserved M7 columns. ``6_route.odb``, written by the router
+with one path per shape, read 0. The check now takes each shape's layer
+from the path iterator (342af2d), and reads 0 on ``7_final.odb``. Its bad
+input in ``make own-cases`` holds one wire on a reserved track and one
+that comes down to M6 across the reserved columns: the fixed check counts
+1, the old one 2. The same fault sat in the floorplan check's count of
+signal wiring above M7, which read only a path's first layer; it is
+fixed alike, with a path that climbs to M8 in the same bad input.
+
+The ECO moved no wire outside its own nets. Compared shape by shape as
+merged regions per layer, the wiring of ``6_route.odb`` and ``6_eco.odb``
+differs on 281 of 104,155 nets, 29 of them new, against the 323 nets
+that the round rerouted (the 281 were not matched name by name against
+that list). ``clk`` and ``ring_clk`` are unchanged. The earlier
+reading that the router had rerouted ``clk`` rested on the misread shapes
+and is withdrawn.
 
 The scan shift trace stopped on chain 11 after flop 34, where the ECO had
 left eight hold buffers in a row (two HB4xp67 and six BUFx2 after

@@ -28,10 +28,10 @@ of its own (01c0338). It routed with no violation, and after the ECO the
 flow's extraction reads setup +1.9 ps at SS and hold +3.8 ps at FF; the
 sign-off command's shift-mode report at FF reads hold +3.8 ps and setup
 +816.7 ps. Its verdict was not in when this was written
-(`runs/full3_c16.rst`). Two faults of that run stand open: the ECO put
-4,652 signal shapes on the reserved M6/M7 tracks, which the routed
-database before it did not have, and the core clock's skew is over the
-90 ps budget. Open items stand in `signoff/pending` and below.
+(`runs/full3_c16.rst`). The 4,652 reserved-track shapes first reported
+for that run were a misreading of the conformance check, which is fixed
+(342af2d): it reads 0 on the run's final database. The core clock's skew
+is over the 90 ps budget. Open items stand in `signoff/pending` and below.
 
 ## Targets and measured results
 
@@ -76,11 +76,13 @@ and 32 carriers, run `synth_first`).
   route stage (af517f2) and the ECO stage now give registers across a bank,
   or beyond 60 um, a leaf buffer of their own; in `full3_c16` no register
   clock pin is over after detailed routing. Its sign-off verdict is not in.
-- Reserved tracks (`full3_c16`): the ECO left 4,652 signal shapes on the
-  reserved M6/M7 tracks, on 2,129 nets, untouched ones among them, while
-  the routed database before it has none. The cause is not found; the
-  ECO's `pin_access` and `global_route` ahead of its detailed route are new
-  since `full2_c16`, whose ECO left none.
+- Reserved tracks: the conformance check once took the layer after every
+  via to be the via's top layer. Wires that extraction has ordered into one
+  tree (as the ECO stage writes them) run down through vias too, so the
+  check read 4,652 M6 shapes of `full3_c16` as M7 ones on reserved tracks.
+  With each shape's layer read from the path iterator (342af2d) the count
+  is 0, and the ECO changed the wiring of 281 nets only, none of them a
+  clock root net.
 - Clock skew (own check, `full3_c16`): the core clock's arrivals spread
   over more than the 90 ps budget (159.6 ps at SS and 110.6 ps at FF in both modes; the ring clock 66.2 and 40.7 ps). A tree that copies each clock gate
   beside its registers and balances gated and free subtrees met the budget
@@ -92,8 +94,9 @@ and 32 carriers, run `synth_first`).
   sides of a bank), so the SDC does not take the limit yet. The tree of
   the `h-tree` branch takes it into both modes' SDC.
 - Clock layers (`clock_trunk_layers`, `clock_leaf_layers`): in
-  `full3_c16`'s final database 708.8 um of 17,510.8 um of trunk wiring is
-  off M6/M7 (95.95% on them) and 45.1 um of leaf wiring is above M5. A
+  `full3_c16`'s final database 867.7 um of 17,280.6 um of trunk wiring is
+  off M6/M7 (94.98% on them) and 41.4 um of leaf wiring is above M5 (read
+  with the fixed check, 342af2d). A
   fenced trunk pass kept 99.41% on M6/M7 in a window and has not run on
   the full die (`runs/trunk_layers.rst`, `h-trunk` branch).
 - The ECO's detailed route walks the whole die twice for a few hundred
