@@ -81,8 +81,8 @@ and 32 carriers, run `synth_first`).
   tree (as the ECO stage writes them) run down through vias too, so the
   check read 4,652 M6 shapes of `full3_c16` as M7 ones on reserved tracks.
   With each shape's layer read from the path iterator (342af2d) the count
-  is 0, and the ECO changed the wiring of 281 nets only, none of them a
-  clock root net.
+  is 0, and the ECO changed the wiring of 281 nets only, `clk` and
+  `ring_clk` not among them.
 - Clock skew (own check, `full3_c16`): the core clock's arrivals spread
   over more than the 90 ps budget (159.6 ps at SS and 110.6 ps at FF in both modes; the ring clock 66.2 and 40.7 ps). A tree that copies each clock gate
   beside its registers and balances gated and free subtrees met the budget
