@@ -338,3 +338,42 @@ and its setup figure at SS (+1.9 ps) reads 4.4 ps worse than sign-off's,
 as in ``full2_c16`` (2.7 ps), so the ECO's floor of 1 ps of hold and
 0 ps of setup on its own extraction covers the step to sign-off in both
 runs.
+
+That first sign-off run ended with the session before its verdict. A
+second one (from 04:56 the next day, ``make signoff-run
+SIGNOFF_FLAGS=--record`` on the same final database) was stopped at
+05:41, once its layout groups had failed, because their cause lies in
+the ECO stage and a rerun of that stage supersedes this database. The
+groups it had judged by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - verdict
+   * - lock, size, structure, design, bench, equiv, coverage, crossings,
+       gatesim, mutants, placement
+     - PASS (mutants with the four known survivors)
+   * - lvs
+     - FAIL: ``gds/wires``, 18 wires, vias or pins of the database missing
+       from the GDS, on M2
+   * - drc
+     - FAIL: 6 of 8 items, among them ``V1.M2.EN.2`` (31,399 markers),
+       ``M3.S.6`` (2,541) and ``M2.S.6`` (321), all in the rule set that
+       stock blocks pass, and the same ``gds/wires`` item
+   * - timing, clocks, electrical, routing, power, ir, rtl and the rest
+     - not judged (stopped)
+
+Both failures come from the ECO's extraction. The stage extracted its
+wires in the session in which it then wrote ``6_eco.odb``, and extraction
+rewrites every net's wire as one tree and drops the router's patches:
+``6_route.odb`` holds 160,594 patch rectangles, ``6_eco.odb`` and
+``7_final.odb`` none, and the route database has 60 of them within 1 um of
+the first ``V1.M2.EN.2`` marker (80.47, 200.93 um). The stream of the
+rewritten wires from the DEF warned 18 times "Joining path (or parts of
+it) because of short-edged begin or end segments", against none for
+``full2_c16``, whose ECO did not extract in its own session, and sign-off
+found 18 wires missing. The ECO stage now writes the design and extracts
+it in a session of its own at the start and after each round (7cfbdc2).
+Run ``full3b_c16`` repeats the ECO on this run's routed database with
+that fix.
