@@ -371,9 +371,11 @@ rewrites every net's wire as one tree and drops the router's patches:
 ``7_final.odb`` none, and the route database has 60 of them within 1 um of
 the first ``V1.M2.EN.2`` marker (80.47, 200.93 um). The stream of the
 rewritten wires from the DEF warned 18 times "Joining path (or parts of
-it) because of short-edged begin or end segments", against none for
-``full2_c16``, whose ECO did not extract in its own session, and sign-off
-found 18 wires missing. The ECO stage now writes the design and extracts
+it) because of short-edged begin or end segments", and sign-off found 18
+wires missing. ``full2_c16``'s ECO extracted in its session too, but only
+before its detailed route, which then wrote every wire again: its
+``6_eco.odb`` holds 160,991 patches and its stream gave no such warning.
+Since the rounds (4e225c6) the stage extracts after its last route. The ECO stage now writes the design and extracts
 it in a session of its own at the start and after each round (7cfbdc2).
 Run ``full3b_c16`` repeats the ECO on this run's routed database with
 that fix.
