@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all synth platform floorplan pdn scan place image cts route eco final views signoff signoff-run own-checks \
-  own-floorplan own-conformance own-slvt own-clock-slew own-scan-shift own-reset-x own-cases route-image model test early check ci FORCE
+  own-floorplan own-conformance own-slvt own-clock-slew own-clock-skew own-scan-shift own-reset-x own-cases route-image model test early check ci FORCE
 all: place
 
 # STAGE STAMPS
@@ -207,7 +207,7 @@ signoff-run:
 
 # The project's own checks on the final database, each run whatever the
 # others gave; the target fails if any of them fails.
-OWN_CHECKS := own-floorplan own-conformance own-slvt own-clock-slew own-scan-shift own-reset-x
+OWN_CHECKS := own-floorplan own-conformance own-slvt own-clock-slew own-clock-skew own-scan-shift own-reset-x
 
 own-checks:
 	status=0; \
@@ -226,6 +226,9 @@ own-slvt: $(BUILD)/7_final.odb
 
 own-clock-slew: $(BUILD)/7_final.odb
 	DB=$(BUILD)/7_final.odb THREADS=$(THREADS) $(OPENROAD) -log $(LOGS)/own_clock_slew.log scripts/check_clock_slew.tcl
+
+own-clock-skew: $(BUILD)/7_final.odb
+	DB=$(BUILD)/7_final.odb THREADS=$(THREADS) $(OPENROAD) -log $(LOGS)/own_clock_skew.log scripts/check_clock_skew.tcl
 
 own-scan-shift: $(BUILD)/7_final.odb
 	python3 scripts/scan_shift_sim.py --db $(BUILD)/7_final.odb
