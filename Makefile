@@ -239,14 +239,16 @@ own-reset-x: $(BUILD)/synth.v
 	python3 scripts/reset_x_sim.py --netlist $(BUILD)/synth.v
 
 # Each own check on its bad input from tests/cases, where it must fail. The
-# scan and SLVT cases run on the placed database.
-own-cases: $(BUILD)/4_place.odb
+# scan and SLVT cases run on the placed database, the clock cases on the tree.
+own-cases: $(BUILD)/4_place.odb $(BUILD)/5_cts.odb
 	! python3 scripts/scan_shift_sim.py --db $(BUILD)/4_place.odb --case tests/cases/scan_hop_broken.txt
 	! python3 scripts/scan_shift_sim.py --db $(BUILD)/4_place.odb --case tests/cases/scan_enable_low.txt
 	! python3 scripts/reset_x_sim.py --patch tests/cases/reset_x_hold_valid.patch
 	! DB=$(BUILD)/4_place.odb $(OPENROAD) tests/cases/slvt_swapped.tcl
 	! DB=$(BUILD)/4_place.odb START_DB=$(BUILD)/1_floorplan.odb CONFIG=flow/config.mk \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PIN_DIR=flow/pins $(OPENROAD) tests/cases/chain_unbalanced.tcl
+	! DB=$(BUILD)/5_cts.odb THREADS=$(THREADS) $(OPENROAD) tests/cases/clock_slew_leaf_moved.tcl
+	! DB=$(BUILD)/5_cts.odb THREADS=$(THREADS) $(OPENROAD) tests/cases/clock_skew_leaf_delayed.tcl
 
 # CHECKS
 model:

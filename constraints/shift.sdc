@@ -4,6 +4,10 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The specification's clock-path transition limit (Clock tree section).
+set_max_transition -clock_path 60 [get_clocks core_clk]
+set_max_transition -clock_path 60 [get_clocks ring_clk]
+
 # Re-sourced once the tree is built, the clocks must stay propagated.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

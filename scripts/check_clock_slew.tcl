@@ -84,12 +84,12 @@ foreach {mode sdc_files} $modes {
     }
     lassign [dict get $rows $mode $corner] worst pin limit over pins free parasitics
     if {$over > 0} {
-      miss "$over of $pins clock network pins over their clock-path transition limit in $mode at $corner ($parasitics)" clock_pin_slew
+      miss "$over of $pins clock network pins over their clock-path transition limit in $mode at $corner ($parasitics)" clock_path_limit
     }
   }
 }
 
-report_stale_keys {clock_pin_slew clock_path_limit}
+report_stale_keys {clock_path_limit}
 if {$misses > 0} {
   puts "CLOCK SLEW CHECK FAIL: $misses misses"
   exit 1
