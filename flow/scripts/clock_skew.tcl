@@ -34,8 +34,9 @@ if {[sta::pin_case_logic_value [sta::find_pin [get_full_name [get_ports scan_en]
 
 # PARASITICS
 # A routed database is extracted once and the SPEF kept beside it for the
-# other sessions; SPEF names a file to read instead. A placed database is
-# estimated as the tree stage estimates it.
+# other sessions; SPEF names a file to read instead. A database from the
+# global route stage is estimated on its global routes, a placed one as
+# the tree stage estimates it.
 source $platform_dir/setRC.tcl
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
@@ -51,6 +52,9 @@ if {[info exists ::env(SPEF)]} {
     read_spef $spef_file
   }
   set parasitics "extracted"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "estimated on global routes"
 } else {
   set_wire_rc -clock -layers {M4 M5}
   estimate_parasitics -placement

@@ -76,9 +76,11 @@ foreach name $unlimited {
 }
 
 # PARASITICS
-# A routed database is extracted, a placed one estimated. The SPEF is read
-# into each corner by name. Read once for all corners, it gave every corner
-# after the first different slews depending on the order of the corners.
+# A routed database is extracted, one from the global route stage is
+# estimated on its global routes, and a placed one at placement. The SPEF
+# is read into each corner by name. Read once for all corners, it gave
+# every corner after the first different slews depending on the order of
+# the corners.
 source $platform_dir/setRC.tcl
 if {[grt::have_detailed_route $block]} {
   define_process_corner -ext_model_index 0 X
@@ -89,6 +91,9 @@ if {[grt::have_detailed_route $block]} {
     read_spef -corner $corner $spef_file
   }
   set parasitics "extracted"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "estimated on global routes"
 } else {
   set_wire_rc -clock -layers {M4 M5}
   estimate_parasitics -placement
