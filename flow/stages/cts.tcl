@@ -1,6 +1,5 @@
 source flow/scripts/corners.tcl
 source flow/scripts/stage_figures.tcl
-source flow/scripts/repair.tcl
 read_db $build_dir/4_place.odb
 read_constraints constraints/func.sdc
 source $platform_dir/setRC.tcl
@@ -29,15 +28,29 @@ foreach inst [$block getInsts] {
 }
 utl::report "SRAM clock pins off the tree: [llength $banks]"
 
+# CLOCK GATES BESIDE THEIR REGISTERS
+# Each copy of a gate adds a load to its enable, which the placement's
+# repair never saw (64 copies on one NAND2x1 gave a 1.5 ns edge).
+source flow/scripts/clock_gate_clones.tcl
+clone_clock_gates 30.0 64
+estimate_parasitics -placement
+repair_design
+
 # CLOCK TREES
 # core_clk and ring_clk get a tree each, and every clock gate output its
-# own subtree under the gate.
+# own subtree under the gate. The tree builder takes the gates as sinks of
+# a tree of their own, balanced against the registers by the delay of
+# their subtrees. Its stock clustering of 4 gates within 168 um would join
+# gates from opposite ends of the block under one buffer.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
   -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_max_diameter 30 \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 40 \
+  -balance_levels \
   -apply_ndr none \
   -repair_clock_nets
 
@@ -47,7 +60,8 @@ clock_tree_synthesis \
 # leaves it must not share. The way to the pin gets a buffer every 40 um,
 # and the chain taps the tree as many buffer levels above that leaf as it
 # adds, so the bank is clocked with the registers and its 50 ps input hold
-# is not paid for by a late clock.
+# is not paid for by a late clock. The last buffer stands at the pin: one
+# 40 um from it left the pin at 72.8 ps at SS on global routes.
 proc ungated_clock {net} {
   while {$net ne "NULL"} {
     if {[$net getName] eq "clk"} {
@@ -107,7 +121,7 @@ foreach bank $banks {
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {$leaf_x + ($x - $leaf_x) * $step / $count}] [expr {$leaf_y + ($y - $leaf_y) * $step / $count}]
+    $buffer setLocation [expr {$leaf_x + ($x - $leaf_x) * ($step + 1) / $count}] [expr {$leaf_y + ($y - $leaf_y) * ($step + 1) / $count}]
     $buffer setPlacementStatus PLACED
   }
   $pin connect $net
@@ -116,6 +130,15 @@ foreach bank $banks {
   incr index
 }
 
+# ROOT WIRES
+# The clock ports stand at the block's edge, up to 150 um from the roots
+# that the tree builder puts at the middle of the sinks.
+repair_clock_nets -max_wire_length 60
+
+# LATENCY BALANCE
+source flow/scripts/clock_balance.tcl
+balance_clock_latency 40.0 5
+
 # PROPAGATED CONSTRAINTS
 # The port budgets are measured from the mean clock arrival, so the
 # constraints are read again once the tree exists.
@@ -123,13 +146,22 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 estimate_parasitics -placement
 report_stage_figures cts_built
+write_db $build_dir/5_cts_built.odb
 
 # TIMING REPAIR
 # The hold margin covers the step from placement estimates to extracted
 # wires. The hold buffers (HB*xp67) may be used here, since each of them
 # gives the delay of several plain buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_setup_and_hold 5 15 100 200
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 200 -skip_last_gasp -verbose
+# Hold repair may add buffers up to 5% of the instances. In runs tree3_c16
+# and tree4_c16 its TNS stood at -581.2 ps from iteration 3,470 on, and it
+# went on adding about two buffers an iteration without end (an iteration
+# cap did not stop it). The global route stage repairs hold again on its
+# routes, so a stop at the cap is reported and the stage goes on.
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -verbose} message]} {
+  utl::warn FLW 212 "Hold repair stopped: $message"
+}
 
 # LEGALIZATION
 source $platform_dir/restrict/padding.tcl
