@@ -178,3 +178,12 @@ covers it. Bench runs are named by their ``+test`` argument.
      - None within the 16 scan ports. The chains are longer than planned
        and the shift time grows by the same 9%. The item stays open.
      - the floorplan and scan check (chain lengths)
+
+Clock tree plan
+---------------
+
+The clock tree plan in the Clock tree section of the specification (gate
+copies beside their registers, the latency balance, the 60 ps clock-path
+limit and the 90 ps skew budget) changes the architecture after the first
+review, so it is reviewed on its own. Its findings are entered here, in
+the same table form as above, once that review has been made.

@@ -431,13 +431,126 @@ source. The qualified buses get half a ring period:
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` root is the pin at the middle of the west edge. The trunk, from
-the root to the last buffer level above the flops, runs on M6 and M7 at double
-spacing, and the leaf nets stay on M2 to M5. The SRAM clock pins, each at its
-macro's north-west corner on M4, join the register tree. ``ring_clk`` has
-its own tree from its north-edge pin under the same layer rules. The port
-budgets count from the mean clock arrival at the port registers, so the tree
-keeps those registers close to the mean.
+The ``clk`` root is the pin at the middle of the west edge, and ``ring_clk``
+has its own tree from its north-edge pin. Both trees follow the same layer
+rules. The trunk, from the root to the last buffer level above the flops,
+runs on M6 and M7 at double spacing, and the leaf nets stay on M2 to M5.
+The port budgets count from the mean clock arrival at the port registers,
+so the tree keeps those registers close to the mean.
+
+- Clock gates stand beside their registers. Synthesis gives each enable
+  one gate, and some gates served up to 2,081 registers over 107 um or
+  registers on both sides of a bank. Before the tree is built, the
+  registers of every gate are cut into groups that lie on one side of
+  every bank, within a 30 um box and at most 64 long. Each group gets its
+  own copy of the gate at its centre, on the same clock, enable and test
+  enable. On the placement of run ``full3_c16`` the 252 gates became 625.
+- The tree builder takes the gates as the sinks of a gate tree, clustered
+  8 at a time within 40 um, and builds a subtree of one or two buffer
+  levels under each gate. It balances the gate tree against the tree of
+  ungated registers by the delay of those subtrees. A leaf buffer drives
+  at most 16 registers within 30 um.
+- The SRAM clock pins, each at its macro's north-west corner on M4, join
+  the register tree beside the nearest leaf buffer of ungated registers,
+  through a buffer every 40 um, the last one at the pin.
+- Only the trunk crosses a bank. M2 and M4 run east to west and a bank
+  blocks M1 to M4, so a leaf net cannot cross it, while M6 can. The gate
+  copies leave no gated leaf with registers on both sides of a bank. An
+  ungated leaf that still has registers across a bank, or beyond 60 um of
+  its buffer, gets a twin buffer on its trunk net at the start of global
+  routing.
+- The clock ports stand up to 150 um from the roots, which the tree builder
+  places at the middle of the sinks, and some trunk nets of the register
+  tree span 60 um. Clock nets longer than 40 um get repeaters once the
+  tree is built.
+- Every subtree whose latest sink arrives more than 40 ps ahead of its
+  clock's latest sink at SS gets BUFx2 stages at its input, as high in the
+  tree as the whole subtree allows, in up to five passes on placement
+  estimates.
+
+On the global routes of run ``tree6_c16`` this tree has 49.3 ps of core
+clock skew and 43.6 ps of ring clock skew at SS. No register or SRAM clock
+pin is over the clock-path limit at any corner, and 8 gate and buffer
+inputs on one leaf of the gate tree are over it at SS, by up to 2.5 ps.
+The tree has not been routed, and the tree stage's hold repair does not
+yet finish on it, so its hold buffers are not known.
+
+Clock-path transition limit
+"""""""""""""""""""""""""""
+
+Sign-off holds every register clock pin to 60 ps at TT, and the tree must
+meet the SDC's own limit at SS. A limit L at SS keeps a pin within L / r at
+TT, where r is the ratio of its SS slew to its TT slew. We measured r at
+every clock-network pin of run ``full3_c16`` after detailed routing, on the
+route's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - lowest r
+     - median r
+     - highest r
+   * - register clock pins
+     - 17,778
+     - 1.06
+     - 1.38
+     - 1.63
+   * - buffer inputs
+     - 2,862
+     - 1.01
+     - 1.31
+     - 1.60
+   * - clock gate inputs
+     - 252
+     - 1.21
+     - 1.38
+     - 1.47
+   * - SRAM clock pins
+     - 8
+     - 1.44
+     - 1.45
+     - 1.45
+
+The ratio falls towards 1.0 where the wire sets the edge, because ASAP7
+has one set of RC rules for every corner and only the driver's share of
+the slew changes with the corner. The slowest trunk input of that tree
+read 125.2 ps at SS and 124.0 ps at TT (r = 1.01). A limit above 60 ps
+would hold only while no register leaf is set by its wire, which a leaf
+that runs round a bank breaks. The limit is therefore 60 ps on both
+clocks in both modes (``set_max_transition -clock_path``). The own
+clock-slew check holds every clock-network pin to it at SS, TT and FF:
+registers, SRAM clock pins, buffers and gates. Note that a pin set by its
+wire reads up to 2% more at FF than at SS (127.8 ps on that input), so the
+tree keeps some margin below the limit at SS.
+
+Skew budget
+"""""""""""
+
+The skew of a clock is its latest minus its earliest rising arrival over
+its register and SRAM clock pins, with one corner loaded and the same late
+derate on every sink. The budget is 90 ps for each clock, in both modes,
+at SS and at FF, about a tenth of the core period:
+
+- Sign-off keeps the registers on port paths within 5% of the period
+  (45.2 ps) of their mean arrival at every corner. A spread of twice that
+  is the widest in which every sink can still lie that close to the middle
+  of the spread.
+- A launch and capture pair can see the whole spread. With the 27 ps setup
+  uncertainty, 90 ps leaves 87% of the period to the logic. Run
+  ``full2_c16`` closed setup at +6.9 ps at SS with 123.3 ps of skew.
+- Hold pays for the spread in buffers. The tree stage of ``full2_c16``
+  inserted 3,604 at that skew.
+
+The ring clock takes the same figure, because hold rather than its period
+sets the budget. Insertion delay has no budget of its own. It is reported,
+and its variation is covered by the 5% derates of every timing check. The
+own clock-skew check also reports, over the worst setup path into each
+register, how much earlier or later the capture clock arrives than the
+launch clock. In ``shift`` it takes the arrivals with ``scan_en`` free,
+because the timer passes no rising edge through a gate whose test enable
+is held at 1.
 
 Timing budgets
 --------------

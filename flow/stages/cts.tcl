@@ -130,10 +130,12 @@ foreach bank $banks {
   incr index
 }
 
-# ROOT WIRES
+# LONG CLOCK WIRES
 # The clock ports stand at the block's edge, up to 150 um from the roots
-# that the tree builder puts at the middle of the sinks.
-repair_clock_nets -max_wire_length 60
+# that the tree builder puts at the middle of the sinks, and some trunk
+# nets of the register tree reach 60 um by 35 um. At 60 um two such nets
+# gave 76.7 ps at SS on global routes (run tree3_c16), at 40 um none.
+repair_clock_nets -max_wire_length 40
 
 # LATENCY BALANCE
 source flow/scripts/clock_balance.tcl
@@ -154,11 +156,12 @@ write_db $build_dir/5_cts_built.odb
 # gives the delay of several plain buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 200 -skip_last_gasp -verbose
-# Hold repair may add buffers up to 5% of the instances. In runs tree3_c16
-# and tree4_c16 its TNS stood at -581.2 ps from iteration 3,470 on, and it
-# went on adding about two buffers an iteration without end (an iteration
-# cap did not stop it). The global route stage repairs hold again on its
-# routes, so a stop at the cap is reported and the stage goes on.
+# On this tree hold repair does not end. In runs tree3_c16 to tree5_c16
+# its TNS stood at -581.2 ps from iteration 3,470 on while it went on
+# adding buffers, and neither -max_iterations 3500 nor -max_buffer_percent
+# 5 stopped it within 7,000 iterations. The buffer cap stays, a stop is
+# reported, but the stage is not yet known to finish (run record
+# "Runs tree3_c16 to tree6_c16").
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -verbose} message]} {
   utl::warn FLW 212 "Hold repair stopped: $message"
 }
