@@ -1,4 +1,4 @@
-Runs tree3_c16 to tree6_c16: the tree stage with the new plan
+Runs tree3_c16 to tree7_c16: the tree stage with the new plan
 =============================================================
 
 The runs start from the placement of run ``full3_c16`` (RTL ade1057,
@@ -182,6 +182,17 @@ two trunk nets of ``tree3_c16`` are within the limit. What is left over
 60 ps sits on one leaf of the gate tree, ``clknet_leaf_55_clk``, a BUFx8
 driving seven gates and a dummy load, up to 62.5 ps at SS and within the
 limit at TT and FF. The repeater length of 40 um is kept.
+
+Run tree7_c16
+-------------
+
+``tree6_c16`` with the gate tree clustered within 30 um instead of 40 um,
+aimed at ``clknet_leaf_55_clk``. On the same global route the gate-tree
+leaves were within the limit, but a transmit queue row register pin
+(``u_tx/u_txq/g_row[3].row[4]``, on a leaf of its gate's subtree driven
+by a BUFx16f) read 67.6 ps at SS and 63.5 ps at TT, over sign-off's 60 ps,
+and the skew grew to 59.9 ps on the core clock and 52.4 ps on the ring
+clock. The 40 um gate clusters of ``tree6_c16`` stay.
 
 Not run or not known
 --------------------

@@ -161,7 +161,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 200 -skip_l
 # adding buffers, and neither -max_iterations 3500 nor -max_buffer_percent
 # 5 stopped it within 7,000 iterations. The buffer cap stays, a stop is
 # reported, but the stage is not yet known to finish (run record
-# "Runs tree3_c16 to tree6_c16").
+# "Runs tree3_c16 to tree7_c16").
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -verbose} message]} {
   utl::warn FLW 212 "Hold repair stopped: $message"
 }
