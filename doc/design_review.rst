@@ -182,8 +182,277 @@ covers it. Bench runs are named by their ``+test`` argument.
 Clock tree plan
 ---------------
 
-The clock tree plan in the Clock tree section of the specification (gate
-copies beside their registers, the latency balance, the 60 ps clock-path
-limit and the 90 ps skew budget) changes the architecture after the first
-review, so it is reviewed on its own. Its findings are entered here, in
-the same table form as above, once that review has been made.
+The clock tree plan changes the architecture after the first review, so it
+was reviewed on its own against the requirements and the sign-off limits.
+The Clock tree section of the Balta-FRM specification was read with its
+clock-path limit and skew budget, together with the sections it relies on
+(Clocks and modes, Resets, Scan and clock gating, Crossings, Ports,
+Technology rules and Floorplan), the reserved tracks and power grid of the
+Balta-FRM floorplan and power grid note, and the clock gate tables of the
+unit chapters. The reading was made in three passes. The first took normal
+operation of both trees, the SRAM clock pins and the port registers, the
+second corners, modes and scan, and the third the arithmetic of both
+derivations with its effect on hold repair, gate enables, equivalence and
+the clock layer rules. No flow or tool was run for it. The run records of
+the tree stage and of the gate copies were read afterwards, only for the
+covered-by column.
+
+Cell figures below are read from the kit's LVT Liberty tables at 20 ps
+input slew. A BUFx2 takes about 35 ps at SS and 19 ps at FF into 5.76 fF,
+an SDFHx1 has about 39 ps of clock to output at FF, and its SI hold is
+about -3 ps at FF. The area of the copies gives no finding. The 373 added
+ICGx1 cells (0.262 um2 each) take about 98 um2, under 1% of the 12,479 um2
+of counted cells, and with four signal pins they need no padding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The port check measures each port register from the mean of all port
+       registers, and the mean is not the middle of the spread. If the 134
+       ``rxs_*`` output registers in the south-west corner arrive 60 ps
+       before the other 439 sample and lane port registers, the spread is
+       60 ps, well inside the 90 ps budget, but the mean lies 14.0 ps below
+       the late group and the ``rxs_*`` registers are 46.0 ps from it, over
+       45.2 ps. The balance only brings the latest sink of each subtree
+       within 40 ps of the clock's latest sink, at SS, and nothing ties the
+       port registers to their own mean at any corner. In ``func`` the 452
+       ps budgets of ``scan_en``, ``scan_in`` and ``rst_n`` also end at
+       registers (``scan_en`` at every scan flop), and the plan does not
+       say whether the check takes them.
+     - serious
+     - The port registers form a group of their own in the tree. Every
+       sample and lane port register, the builder payload copies included,
+       is balanced to one target, and the group's spread is held under 45.2
+       ps less a routing margin at SS and FF, which bounds every distance
+       from the mean whatever the distribution. The own clock-skew check
+       reports the worst distance from the mean per corner and mode, and
+       the specification states which ports' registers the check takes.
+     - not covered yet. No run of this plan has been through sign-off's
+       port check, and the own clock-skew check does not report distance
+       from the mean
+   * - T2
+     - Each SRAM clock pin joins beside the nearest leaf buffer of ungated
+       registers and adds one buffer per 40 um of the way, while the
+       registers that take its read data (the gated TX channel registers
+       and the ``rxs_*`` output registers) hang elsewhere in the tree. The
+       balance only delays early subtrees, so a bank whose chain runs two
+       or more stages becomes the clock's latest sink, and every other
+       subtree is then raised to within 40 ps of it. Every ps of that
+       lateness also comes off the RELEASE cycle, which carries the read
+       data from the banks to the ``rxs_*`` output registers in the
+       south-west corner after the macro's clock to output.
+     - minor
+     - Each SRAM clock pin is tapped at the level of its channel registers'
+       leaf, or a stated amount ahead of it, and the balance matches the
+       SRAM pins instead of taking its target from them. The own clock-skew
+       check reports each SRAM pin against its channel registers. SRAM path
+       figures stay estimates on the abstract model.
+     - not covered yet. In ``tree3_c16`` the latest sink was an ungated
+       time base register, and no run reports SRAM pins against their
+       channel registers
+   * - T3
+     - The specification states that the timer passes no rising edge
+       through a gate whose test enable is held at 1, and ``shift`` holds
+       ``scan_en`` at 1 by case analysis. If sign-off's ``shift`` timing
+       behaves the same way, every register under the 625 gate copies has
+       no clock there. The FIFO entries of the eight lane receivers alone
+       are 4,704 such flops, and the ring domain is gated apart from its
+       handshake and synchronizer flops. Shift paths into and out of these
+       registers get no setup or hold check, and their clock pins no slew
+       reading in ``shift``, although the requirements ask for every clock
+       pin at each corner and mode. Only the own clock-skew check works
+       around it.
+     - serious
+     - The ``shift`` constraints keep ``scan_mode`` at 1 and leave
+       ``scan_en`` free as a 2.5 ns input, so the gated clocks propagate
+       and every path, shift paths included, is timed at 5 ns. The number
+       of register clock pins without a clock is reported in each mode and
+       must be zero, and the own clock-slew check reads ``shift`` the way
+       the skew check does.
+     - not covered yet. Sign-off timing in ``shift`` has not been run on a
+       tree of this plan
+   * - T4
+     - Chains are stitched by location and gate groups are cut by location
+       at 64 registers, so a core chain of 1,194 flops changes gate group
+       or leaf at least 18 times, and far more wherever stitch order and
+       group edges disagree. The ring chain is also a functional shift
+       register (bit i takes bit i + 1), and its 2,245 bits sit under two
+       gates that become at least 36 copies. A direct hop from Q to SI or D
+       has about 34 ps of hold margin at FF (39 ps clock to output, -3 ps
+       SI hold, 8 ps hold uncertainty), while the balance alone allows 40
+       ps between subtrees. Every hop into a later subtree then needs hold
+       buffers, in ``shift`` and, on the ring chain, in ``func``. The plan
+       has no lockup latch and no rule for chain order against gate groups.
+     - moderate
+     - The ring sections are cut into gate groups along the chain, as runs
+       of consecutive bits. Scan chains are stitched after the gate copies
+       so that a chain takes the registers of each group in one run. A hop
+       between subtrees whose arrivals differ by more than its hold margin
+       gets a lockup latch, which costs nothing at 5 ns. The plan states
+       how many such hops remain.
+     - ``tree3_c16`` shows the case. Its worst hold endpoint, never cleared
+       by the repair, is the SI pin of
+       ``u_tx/u_timebase/expire_column[7]``, fed by a gated transmit queue
+       row register at 313.2 ps and clocked by an ungated register at 410.8
+       ps (-58.8 ps). Not yet fixed or counted
+   * - T5
+     - Copying multiplies the loads of every enable. The enables of
+       ``u_config.u_active_gate`` (core reset or ``copy_go``) and
+       ``u_ring.u_config_gate`` (ring reset or ``ring_shift``) each served
+       2,081 flops from one gate and now reach at least 33 gates spread
+       over up to 107 um. A copy's clock arrives one or two buffer levels
+       ahead of its registers, and the clock gating setup check is taken
+       against that earlier edge. Enables built from logic lose the same,
+       among them the calendar row gates, whose head clear follows the head
+       search, one of the tightest paths. The first full pass already
+       missed setup by 0.8 ps at a gate enable with one gate per enable.
+       The specification does not say how enable nets are buffered after
+       the copies or which check closes them.
+     - moderate
+     - The plan states that enable nets are rebuilt as buffered trees after
+       the copies and that the gating setup and hold checks of every copy
+       are part of sign-off timing in both modes at SS and FF. Gates whose
+       enable comes from logic (calendar rows, FIFO entries) are copied
+       only as far as their enable slack allows, and the plan gives that
+       slack.
+     - ``tree1_c16`` (a NAND2x1 driving 64 copies, -753.0 ps),
+       ``tree2_c16`` (41 buffers on 7 enable nets, still -199.4 ps, because
+       a copy's clock pin leads its registers by about 136 ps) and
+       ``tree3_c16`` (setup repair of the tree stage ends at +5.0 ps at
+       SS). Gating hold checks are not reported in these records
+   * - T6
+     - The skew budget counts arrivals with the same late derate on every
+       sink and says that the 5% derates cover insertion delay. They charge
+       for it instead, since every check pays 5% of the launch clock's
+       uncommon path and 5% of the capture clock's. The cycle-5 path from a
+       TX bank's channel register to a lane buffer at the west edge, and
+       the RELEASE path from an RX bank to the ``rxs_*`` registers, share
+       little more than the root. For example, with 300 ps of uncommon
+       latency on each side the derates take 30 ps, a third of the budget,
+       so the 87% of the period left to the logic is overstated by that
+       much, and hold at FF pays the same. Insertion delay has no budget
+       and is not measured, although the balance raises every subtree
+       towards the latest sink and chip integration needs the figure.
+     - moderate
+     - Insertion delay gets a budget per clock and mode. The skew budget is
+       derived with the derate term (spread plus 5% of the uncommon latency
+       on each side, with the 27 ps uncertainty) against the period. The
+       own clock-skew check reports insertion delay and the uncommon
+       latency of the worst setup and hold path into each register. The two
+       ends of the one-cycle paths across the block branch from a shared
+       trunk net as close to them as the layout allows.
+     - ``tree3_c16`` shows the case: insertion delay 348.2 to 422.9 ps at
+       SS on global routes, and on its worst hold pair the derates on about
+       350 ps of uncommon path add about 35 ps. No insertion budget is set
+       yet
+   * - T7
+     - The derivation gives hold no figure beyond the 3,604 buffers of
+       ``full2_c16``, and the specification states that the tree stage's
+       hold repair does not finish on this tree. At FF a direct hop has
+       about 34 ps of margin, so a pair 90 ps apart needs about 56 ps of
+       delay. Three BUFx2 give that at FF and cost about 105 ps at SS, 12%
+       of the period. Where that delay sits on a net that a long path into
+       the same register also uses, the long path loses it at SS with no
+       skew to pay it back. The balance is set at SS on placement estimates
+       only. Cell delays fall by about 45% from SS to FF and wire delays,
+       with one set of RC rules for every corner, do not, so gated and
+       ungated subtrees that match at SS can part at FF, where the budget
+       also applies. No FF skew of this tree is given.
+     - serious
+     - The budget is split. The spread stays at 90 ps for the port and
+       setup arguments, and a second budget bounds the launch-to-capture
+       difference on hold-critical pairs at FF (direct hops, SRAM inputs,
+       scan and ring chains), derived from their margin and the SS cost of
+       the repair. The balance is checked at SS and FF. Hold repair keeps
+       setup slack at SS above zero, lists the endpoints it leaves, and the
+       plan states how those are closed.
+     - In ``tree3_c16`` to ``tree5_c16`` hold repair stops at
+       a TNS of -581.2 ps (WNS -21.9 ps), and neither an iteration cap nor
+       a buffer cap ends it. Their record finds setup slack to spare at every
+       remaining miss, so the setup cost in this row has not yet been seen
+       to bind, and the cause of the plateau is not found. FF skew only on
+       ``tree3_c16`` (61.6 ps)
+   * - T8
+     - The limit's derivation starts from a sign-off limit of 60 ps at TT
+       on register clock pins, which the specification traces to no check
+       or limit, and takes its lowest ratio (1.01) from a trunk buffer
+       input, which that limit does not cover (1.06 is the lowest on
+       register pins). The binding corner is FF. A pin set by its wire
+       reads 2% more at FF than at SS (127.8 against 125.2 ps), so a pin at
+       59.0 ps at SS reads 60.2 ps at FF and fails the own check. The plan
+       asks for some margin but sets no build target below 60 ps, and on
+       the global routes of ``tree6_c16`` eight gate and buffer inputs are
+       already over at SS by up to 2.5 ps, with no fix named. The ratios
+       come from ``full3_c16``, a tree without copies or 40 um repeaters,
+       and the own check names no mode.
+     - moderate
+     - The derivation cites the check behind its premise and uses the
+       ratios of register clock pins. The tree is built to 58.5 ps at SS
+       (60 ps less the 2% that a wire-set pin gains at FF, rounded down),
+       the own check runs in both modes, and the plan names the fix for the
+       gate-tree leaf that is over. The ratios are measured again on the
+       first routed tree of this plan.
+     - ``tree3_c16`` (12, 6 and 5 clock-network pins over at SS, TT and
+       FF), ``tree6_c16`` (8 at SS on ``clknet_leaf_55_clk``, up to 62.5
+       ps) and ``tree7_c16`` (tighter gate clusters moved the miss to a row
+       register, 67.6 ps at SS). No tree of this plan has been routed in
+       detail
+   * - T9
+     - The RTL elaborates to 252 ``frm_clock_gate`` instances and the
+       netlist after the copies holds 625 ICG cells, each with its own
+       enable latch. The 373 added latches have no counterpart in the RTL,
+       and a flop now takes its clock from a gate whose name the RTL does
+       not have. The plan does not say whether sign-off's equivalence pairs
+       the copies, or that it has been run on a netlist taken after them.
+     - moderate
+     - Each copy is named after its original with a group index so that a
+       matching rule can pair it, and sign-off's equivalence is run on a
+       netlist taken after the copies. Where it cannot pair them, the miss
+       is written down with its cause, and the testbench on that netlist
+       covers the copies meanwhile.
+     - not covered yet. No record of this plan shows equivalence on a
+       netlist with the copies
+   * - T10
+     - The copies turn 252 gate nets into 625, and every net above the leaf
+       buffers (cluster nets, gate outputs, repeaters every 40 um and BUFx2
+       balance stages) is trunk, on M6 and M7 at double spacing. With one
+       track in four reserved, a double-spaced wire fits only on the middle
+       track of a group and takes all three free tracks. Under the M8
+       straps (3.2 um of every 8.64 um) the grid's M6 pads stand on tracks
+       1 and 3 at every M5 strap, 2.7 um apart, and leave track 2 at single
+       spacing, so no double-spaced M6 trunk runs along those bands. Over a
+       bank M6 also carries the lane buses. A short trunk net such as a
+       balance chain needs a stack from M1 to M6 and back at every pin. The
+       plan gives no trunk wire demand, and the floorplan's overflow-free
+       figure is from the first tree, which had 252 gates.
+     - moderate
+     - The plan gives the trunk wire length of the new tree per layer
+       against the free double-spaced capacity (middle tracks, outside the
+       M8 bands on M6), and the M6 and M7 overflow at global route of a
+       tree with the copies. It states how the clock-layer conformance
+       figure counts the pin access of trunk nets on M2 to M5.
+     - ``tree2_c16``, ``tree3_c16`` and ``tree6_c16`` show no overflow at
+       global route (28, 18 and 13 extra iterations). Double spacing
+       against the grid pads and the conformance figure need detailed
+       routing, so they are not covered yet
+   * - T11
+     - Twin buffers for ungated leaves that cross a bank or reach beyond 60
+       um are added at the start of global routing, after the balance has
+       run on placement estimates, so the leaves they split are not
+       balanced again. Such a leaf should not exist under the rule that a
+       leaf buffer drives at most 16 registers within 30 um, and the plan
+       does not say why it can.
+     - minor
+     - Leaves are split before the balance, or the balance runs once more
+       on the global routes after the split. The plan says which leaves
+       break the 30 um rule and why.
+     - ``tree2_c16`` (2 leaves split) and ``tree3_c16`` (1 split, 1 moved),
+       whose skews on global routes include the split. Neither record
+       explains the leaves that break the 30 um rule
