@@ -119,7 +119,7 @@ $(REPORTS)/place.png: $(BUILD)/4_place.odb flow/stages/image.tcl flow/stages/ima
 cts: $(BUILD)/5_cts.odb
 
 $(STAMPS)/cts.sum: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$(BUILD)/4_place.odb $(STAMPS)/platform.done flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/stages/cts.tcl constraints/func.sdc,)
+	$(call stamp,$(BUILD)/4_place.odb $(STAMPS)/platform.done flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/stages/cts.tcl flow/scripts/clock_gate_clones.tcl flow/scripts/split_clock_leaves.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_arrivals.tcl flow/scripts/clock_network.tcl constraints/func.sdc,)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sum
 	rm -f $@
@@ -306,6 +306,7 @@ own-cases: $(BUILD)/4_place.odb $(BUILD)/5_cts.odb own-view-cases
 	! DB=$(BUILD)/4_place.odb $(OPENROAD) tests/cases/slvt_swapped.tcl
 	! DB=$(BUILD)/4_place.odb START_DB=$(BUILD)/1_floorplan.odb CONFIG=flow/config.mk \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PIN_DIR=flow/pins $(OPENROAD) tests/cases/chain_unbalanced.tcl
+	! DB=$(BUILD)/5_cts.odb THREADS=$(THREADS) $(OPENROAD) tests/cases/clock_slew_leaf_moved.tcl
 	! DB=$(BUILD)/5_cts.odb THREADS=$(THREADS) $(OPENROAD) tests/cases/clock_skew_leaf_delayed.tcl
 	mkdir -p $(CASES)
 	DB=$(BUILD)/5_cts.odb PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(CASES)/reserved_track_wire.odb \

@@ -1,10 +1,6 @@
 Runs tree3_c16 to tree7_c16: the tree stage with the new plan
 =============================================================
 
-The plan these runs try lives on the ``h-tree`` branch (2955265 to b88d3aa) and
-is not in the flow on ``main``, because the tree stage's hold repair does not
-finish on it. The own clock-skew check is on ``main``.
-
 The runs start from the placement of run ``full3_c16`` (RTL ade1057,
 ``NUM_CARRIERS`` = 16) and run the tree stage of ``flow/stages/cts.tcl``
 on four threads, with the additions that run ``tree2_c16`` called for:
