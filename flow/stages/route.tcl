@@ -3,16 +3,29 @@ source flow/scripts/stage_figures.tcl
 source flow/scripts/extract.tcl
 
 # The detailed router is the one step that gains from more threads.
-set_thread_count 12
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 12}]
+set_thread_count $route_threads
 
-read_db $build_dir/6_grt.odb
+# CLOCK TRUNK
+# The trunk nets are routed first, alone and fenced off M2 to M5 away from
+# their pins, in a session of their own. The router keeps the design that it
+# read at its first call in a session and does not see an obstruction made
+# or removed later. In trials a fence made after pin_access was ignored, and
+# a main route in the fence's session ran several times slower than in a
+# fresh one after the fence had gone.
+exec openroad -no_init -no_splash -exit -threads $route_threads -log $build_dir/logs/route_trunk.log \
+  flow/scripts/clock_trunk_session.tcl >@ stdout 2>@ stderr
+
+read_db $build_dir/6_trunk.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source $platform_dir/setRC.tcl
 
 # DETAILED ROUTE
-# The router follows the global guides, with the trunk rule on the nets
-# above the last buffer level and the leaf guides already lowered to M5.
+# The router follows the global guides, with the leaf guides already lowered
+# to M5. The trunk nets come routed and without guides, so the router routes
+# round them and leaves them as they are. A trunk net that the trunk pass
+# left in a violation keeps its guides and is repaired here.
 set_routing_layers -signal M2-M7
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \
