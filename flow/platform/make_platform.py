@@ -185,7 +185,15 @@ proc lower_layer {{layer}} {{
 }}
 
 proc lower_clock_leaf_guides {{}} {{
+  set banks {{}}
+  foreach inst [[ord::get_db_block] getInsts] {{
+    if {{[[$inst getMaster] isBlock]}} {{
+      lappend banks [$inst getBBox]
+    }}
+  }}
+  set blocked_level [[[ord::get_db_tech] findLayer M4] getRoutingLevel]
   set moved 0
+  set over_banks {{}}
   foreach net [clock_nets] {{
     if {{![clock_net_is_leaf $net]}} {{
       continue
@@ -196,12 +204,28 @@ proc lower_clock_leaf_guides {{}} {{
       if {{$layer eq [$guide getLayer] && $via_layer eq [$guide getViaLayer]}} {{
         continue
       }}
-      odb::dbGuide_create $net $layer $via_layer [$guide getBox] [$guide isCongested]
+      set box [$guide getBox]
+      foreach bank $banks {{
+        if {{[$layer getRoutingLevel] <= $blocked_level
+            && [$box xMax] > [$bank xMin] && [$box xMin] < [$bank xMax]
+            && [$box yMax] > [$bank yMin] && [$box yMin] < [$bank yMax]}} {{
+          dict set over_banks [$net getName] 1
+        }}
+      }}
+      odb::dbGuide_create $net $layer $via_layer $box [$guide isCongested]
       odb::dbGuide_destroy $guide
       incr moved
     }}
   }}
   utl::report "Clock leaf guides moved below {TRUNK_LAYERS[0]}: $moved"
+
+  # A bank blocks M1 to M4, so a guide lowered onto M4 over one leaves the
+  # detailed router no way on the leaf layers, and the leaf stays on {TRUNK_LAYERS[0]}.
+  utl::report "figure global_route clock_leaves_over_banks [dict size $over_banks]"
+  if {{[dict size $over_banks] > 0}} {{
+    utl::warn FLW 262 "Clock leaves with guides lowered onto an SRAM bank: [join [dict keys $over_banks] {{, }}]"
+  }}
+  return [dict size $over_banks]
 }}
 """
 
