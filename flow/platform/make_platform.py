@@ -188,7 +188,7 @@ proc lower_clock_leaf_guides {{}} {{
   set banks {{}}
   foreach inst [[ord::get_db_block] getInsts] {{
     if {{[[$inst getMaster] isBlock]}} {{
-      lappend banks [$inst getBBox]
+      lappend banks $inst
     }}
   }}
   set blocked_level [[[ord::get_db_tech] findLayer M4] getRoutingLevel]
@@ -198,6 +198,7 @@ proc lower_clock_leaf_guides {{}} {{
     if {{![clock_net_is_leaf $net]}} {{
       continue
     }}
+    set own_banks [lmap iterm [$net getITerms] {{$iterm getInst}}]
     foreach guide [$net getGuides] {{
       set layer [lower_layer [$guide getLayer]]
       set via_layer [lower_layer [$guide getViaLayer]]
@@ -205,10 +206,12 @@ proc lower_clock_leaf_guides {{}} {{
         continue
       }}
       set box [$guide getBox]
+      # a guide to the net's own SRAM clock pin, at the bank's edge, is fine
       foreach bank $banks {{
-        if {{[$layer getRoutingLevel] <= $blocked_level
-            && [$box xMax] > [$bank xMin] && [$box xMin] < [$bank xMax]
-            && [$box yMax] > [$bank yMin] && [$box yMin] < [$bank yMax]}} {{
+        set bank_box [$bank getBBox]
+        if {{[$layer getRoutingLevel] <= $blocked_level && [lsearch -exact $own_banks $bank] < 0
+            && [$box xMax] > [$bank_box xMin] && [$box xMin] < [$bank_box xMax]
+            && [$box yMax] > [$bank_box yMin] && [$box yMin] < [$bank_box yMax]}} {{
           dict set over_banks [$net getName] 1
         }}
       }}
