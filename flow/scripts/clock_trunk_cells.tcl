@@ -10,10 +10,12 @@
 # that keeps both, in its own row or two rows away so that it keeps its
 # orientation.
 #
-# The tree stage calls it once its buffers are placed: in flow/stages/cts.tcl
-# after the SRAM clock chains and before the constraints are read again for
-# timing repair, with the platform's clock rules sourced first. The caller
-# legalizes afterwards, as the tree stage does after repair.
+# Its place is the tree stage, once the tree's buffers are placed: in
+# flow/stages/cts.tcl after the SRAM clock chains and before the constraints
+# are read again for timing repair, with the platform's clock rules sourced
+# first. The caller legalizes afterwards, as the tree stage does after
+# repair. It is not called yet, because in a window trial it left more
+# wiring off M6/M7, not less.
 
 proc trunk_pin_boxes {} {
   set cells {}
