@@ -1,5 +1,6 @@
 source flow/scripts/corners.tcl
 source flow/scripts/stage_figures.tcl
+source flow/scripts/repair.tcl
 read_db $build_dir/4_place.odb
 read_constraints constraints/func.sdc
 source $platform_dir/setRC.tcl
@@ -155,16 +156,7 @@ write_db $build_dir/5_cts_built.odb
 # wires. The hold buffers (HB*xp67) may be used here, since each of them
 # gives the delay of several plain buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 200 -skip_last_gasp -verbose
-# On this tree hold repair does not end. In runs tree3_c16 to tree5_c16
-# its TNS stood at -581.2 ps from iteration 3,470 on while it went on
-# adding buffers, and neither -max_iterations 3500 nor -max_buffer_percent
-# 5 stopped it within 7,000 iterations. The buffer cap stays, a stop is
-# reported, but the stage is not yet known to finish (run record
-# "Runs tree3_c16 to tree7_c16").
-if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -verbose} message]} {
-  utl::warn FLW 212 "Hold repair stopped: $message"
-}
+repair_setup_and_hold 5 15 100 200
 
 # LEGALIZATION
 source $platform_dir/restrict/padding.tcl
