@@ -1,6 +1,5 @@
 source flow/scripts/corners.tcl
 source flow/scripts/stage_figures.tcl
-source flow/scripts/extract.tcl
 source flow/scripts/repair.tcl
 source flow/scripts/mend_hold.tcl
 read_db $build_dir/6_route.odb
@@ -82,7 +81,25 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 
 # EXTRACTED WIRES
-extract_wires $build_dir/6_eco_start.spef
+# Extraction rewrites every wire of its session's design as one tree and
+# drops the router's patches. Written after it, run full3_c16's database
+# streamed with 18 wires lost and failed DRC on thousands of V1 enclosures,
+# so the design is written first and extracted in a session of its own.
+proc extract_apart {database spef} {
+  global corners platform_dir
+  write_db $database
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(PLATFORM_DIR) $platform_dir
+  exec openroad -no_init -no_splash -exit -threads $::flow_threads \
+    -log [file rootname $spef]_extract.log flow/scripts/extract_session.tcl >@ stdout 2>@ stderr
+  file delete $database
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+extract_apart $build_dir/6_eco_start.odb $build_dir/6_eco_start.spef
 report_stage_figures eco_start
 
 # Repair builds each net's tree from its global route, and on some nets the
@@ -253,7 +270,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set rounds $round
   set spef $build_dir/6_eco_round$round.spef
-  extract_wires $spef
+  extract_apart $build_dir/6_eco_round$round.odb $spef
   report_stage_figures eco_round$round
   set hold [worst_slack min]
   set setup [worst_slack max]
