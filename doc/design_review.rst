@@ -374,12 +374,13 @@ of counted cells, and with four signal pins they need no padding.
        the repair. The balance is checked at SS and FF. Hold repair keeps
        setup slack at SS above zero, lists the endpoints it leaves, and the
        plan states how those are closed.
-     - In ``tree3_c16`` to ``tree5_c16`` hold repair stops at
-       a TNS of -581.2 ps (WNS -21.9 ps), and neither an iteration cap nor
-       a buffer cap ends it. Their record finds setup slack to spare at every
-       remaining miss, so the setup cost in this row has not yet been seen
-       to bind, and the cause of the plateau is not found. FF skew only on
-       ``tree3_c16`` (61.6 ps)
+     - In ``tree3_c16`` to ``tree5_c16`` hold repair was stopped while
+       its TNS stood at -581.2 ps. The plateau was the repair at work on
+       endpoints between 0 and its 15 ps margin, which TNS does not count.
+       In ``full4_c16`` it ended by itself on 14,222 endpoints with 8,064
+       hold buffers (3,604 with the stock tree in ``full3_c16``), setup at
+       -3.9 ps at SS after the stage. The split budget is not made. FF skew
+       only on ``tree3_c16`` (61.6 ps)
    * - T8
      - The limit's derivation starts from a sign-off limit of 60 ps at TT
        on register clock pins, which the specification traces to no check
@@ -418,8 +419,11 @@ of counted cells, and with four signal pins they need no padding.
        netlist taken after the copies. Where it cannot pair them, the miss
        is written down with its cause, and the testbench on that netlist
        covers the copies meanwhile.
-     - not covered yet. No record of this plan shows equivalence on a
-       netlist with the copies
+     - Sign-off's equiv, structure and crossings groups pass on the tree
+       database of ``full4_c16`` (625 gates), with the final stage's net
+       renaming applied and the copies under their ``u_icg_clone_N``
+       names. The RTL comparison (rtl group) and the gate-level bench on
+       such a netlist have not run yet
    * - T10
      - The copies turn 252 gate nets into 625, and every net above the leaf
        buffers (cluster nets, gate outputs, repeaters every 40 um and BUFx2

@@ -131,9 +131,11 @@ with the area up 1.5% at the plateau and 2.7% at the stop. Every
 endpoint with a hold miss on the built tree has setup slack to spare
 (none of the 3,994 misses at SS or FF without the margin has less setup
 slack than its hold miss plus 15 ps), so the endpoints that stay are not
-held by setup. Which ones they are, and why the repair goes on adding
-buffers, has not been found. The hold buffers and the run time of a
-finished tree stage are therefore not known for this plan.
+held by setup. Why the repair went on adding buffers was found later, in a probe
+with the resizer's debug output: it was working through the endpoints
+between 0 ps and the 15 ps margin, which the total of negative slack does
+not count. Left alone, the repair ends (run ``full4_c16``, 8,064 hold
+buffers, 4,013 s for the whole tree stage).
 
 Run tree6_c16
 -------------
@@ -197,10 +199,11 @@ clock. The 40 um gate clusters of ``tree6_c16`` stay.
 Not run or not known
 --------------------
 
-- No run of the new plan finished the tree stage, because its hold repair
-  does not end (``tree3_c16`` to ``tree5_c16``). The hold buffers and the
-  stage's run time are not known, and the global route stage with its
-  own repair was not run on this tree.
+- The runs were stopped because the total negative slack of the hold
+  repair stood still. That total does not count the endpoints between 0
+  and the 15 ps margin, on which the repair was still at work: run
+  ``full4_c16`` let the same repair run and it ended by itself, with
+  8,064 hold buffers (run record ``full4_c16``).
 - FF skew was measured by the own check on ``tree3_c16``'s global routes
   only (61.6 ps). ``tree6_c16``'s global routes were not kept.
 - Nothing of the new plan has been routed in detail, so the clock-path
