@@ -119,7 +119,7 @@ $(REPORTS)/place.png: $(BUILD)/4_place.odb flow/stages/image.tcl flow/stages/ima
 cts: $(BUILD)/5_cts.odb
 
 $(STAMPS)/cts.sum: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$(BUILD)/4_place.odb $(STAMPS)/platform.done flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/stages/cts.tcl constraints/func.sdc,)
+	$(call stamp,$(BUILD)/4_place.odb $(STAMPS)/platform.done flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/stages/cts.tcl flow/scripts/clock_gate_clones.tcl flow/scripts/split_clock_leaves.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_arrivals.tcl flow/scripts/clock_network.tcl constraints/func.sdc,)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sum
 	rm -f $@
@@ -129,14 +129,14 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts.sum
 route: $(BUILD)/6_route.odb
 
 $(STAMPS)/global_route.sum: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$(BUILD)/5_cts.odb flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/scripts/split_clock_leaves.tcl flow/stages/global_route.tcl flow/scripts/port_buffers.tcl constraints/func.sdc,)
+	$(call stamp,$(BUILD)/5_cts.odb $(STAMPS)/platform.done flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/scripts/split_clock_leaves.tcl flow/stages/global_route.tcl flow/scripts/port_buffers.tcl constraints/func.sdc,)
 
 $(BUILD)/6_grt.odb: $(STAMPS)/global_route.sum
 	rm -f $@
 	$(TIMED) global_route $(OPENROAD) -log $(LOGS)/global_route.log flow/stages/global_route.tcl
 
 $(STAMPS)/route.sum: $(BUILD)/6_grt.odb FORCE
-	$(call stamp,$(BUILD)/6_grt.odb flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/extract.tcl flow/stages/route.tcl,)
+	$(call stamp,$(BUILD)/6_grt.odb $(STAMPS)/platform.done flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/extract.tcl flow/scripts/clock_trunk_route.tcl flow/scripts/clock_trunk_session.tcl flow/stages/route.tcl,)
 
 $(BUILD)/6_route.odb: $(STAMPS)/route.sum
 	rm -f $@
@@ -306,6 +306,7 @@ own-cases: $(BUILD)/4_place.odb $(BUILD)/5_cts.odb own-view-cases
 	! DB=$(BUILD)/4_place.odb $(OPENROAD) tests/cases/slvt_swapped.tcl
 	! DB=$(BUILD)/4_place.odb START_DB=$(BUILD)/1_floorplan.odb CONFIG=flow/config.mk \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PIN_DIR=flow/pins $(OPENROAD) tests/cases/chain_unbalanced.tcl
+	! DB=$(BUILD)/5_cts.odb THREADS=$(THREADS) $(OPENROAD) tests/cases/clock_slew_leaf_moved.tcl
 	! DB=$(BUILD)/5_cts.odb THREADS=$(THREADS) $(OPENROAD) tests/cases/clock_skew_leaf_delayed.tcl
 	mkdir -p $(CASES)
 	DB=$(BUILD)/5_cts.odb PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(CASES)/reserved_track_wire.odb \
@@ -317,6 +318,8 @@ own-cases: $(BUILD)/4_place.odb $(BUILD)/5_cts.odb own-view-cases
 	  PLATFORM_DIR=$(PLATFORM_DIR) PIN_DIR=flow/pins \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(CASES)/wire_above_m7.log
 	grep 'routed_signal_nets: 1, shapes above M7: 2$$' $(CASES)/wire_above_m7.log
+	! $(OPENROAD) tests/cases/trunk_drc_unnamed.tcl > $(CASES)/trunk_drc_unnamed.log 2>&1
+	grep 'FLW-0242.*1 of 2 violations name no net' $(CASES)/trunk_drc_unnamed.log
 
 own-view-cases: $(STAMPS)/views.done
 	python3 tests/cases/pin_order_swapped.py $(VIEWS)/balta_frm.lef $(CASES)/pin_order_swapped.lef

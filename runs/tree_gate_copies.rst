@@ -1,10 +1,6 @@
 Runs tree1_c16 and tree2_c16: clock gates beside their registers
 ================================================================
 
-The plan these runs try lives on the ``h-tree`` branch (2955265 to b88d3aa) and
-is not in the flow on ``main``, because the tree stage's hold repair does not
-finish on it. The own clock-skew check is on ``main``.
-
 Both runs build only the tree, on the placement of run ``full3_c16``
 (``4_place.odb``, RTL ade1057, ``NUM_CARRIERS`` = 16), and stop before the
 tree stage's timing repair. They were judged on placement estimates, and

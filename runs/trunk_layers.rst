@@ -1,10 +1,6 @@
 Clock trunk layers: a fenced trunk pass
 =======================================
 
-The pass these trials try lives on the ``h-trunk`` branch (7b7a2fc to bcced1f)
-and is not in the flow on ``main``: it has not run on the full die, whose
-first iteration passed a trial's 9 GB limit.
-
 The specification asks for all clock wiring from the root to the last buffer
 level on M6 and M7, and for the leaf nets to stay on M2 to M5. Wiring
 within 1 um of a pin of its own net counts as that pin's access. Run

@@ -185,23 +185,50 @@ proc lower_layer {{layer}} {{
 }}
 
 proc lower_clock_leaf_guides {{}} {{
+  set banks {{}}
+  foreach inst [[ord::get_db_block] getInsts] {{
+    if {{[[$inst getMaster] isBlock]}} {{
+      lappend banks $inst
+    }}
+  }}
+  set blocked_level [[[ord::get_db_tech] findLayer M4] getRoutingLevel]
   set moved 0
+  set over_banks {{}}
   foreach net [clock_nets] {{
     if {{![clock_net_is_leaf $net]}} {{
       continue
     }}
+    set own_banks [lmap iterm [$net getITerms] {{$iterm getInst}}]
     foreach guide [$net getGuides] {{
       set layer [lower_layer [$guide getLayer]]
       set via_layer [lower_layer [$guide getViaLayer]]
       if {{$layer eq [$guide getLayer] && $via_layer eq [$guide getViaLayer]}} {{
         continue
       }}
-      odb::dbGuide_create $net $layer $via_layer [$guide getBox] [$guide isCongested]
+      set box [$guide getBox]
+      # a guide to the net's own SRAM clock pin, at the bank's edge, is fine
+      foreach bank $banks {{
+        set bank_box [$bank getBBox]
+        if {{[$layer getRoutingLevel] <= $blocked_level && [lsearch -exact $own_banks $bank] < 0
+            && [$box xMax] > [$bank_box xMin] && [$box xMin] < [$bank_box xMax]
+            && [$box yMax] > [$bank_box yMin] && [$box yMin] < [$bank_box yMax]}} {{
+          dict set over_banks [$net getName] 1
+        }}
+      }}
+      odb::dbGuide_create $net $layer $via_layer $box [$guide isCongested]
       odb::dbGuide_destroy $guide
       incr moved
     }}
   }}
   utl::report "Clock leaf guides moved below {TRUNK_LAYERS[0]}: $moved"
+
+  # A bank blocks M1 to M4, so a guide lowered onto M4 over one leaves the
+  # detailed router no way on the leaf layers, and the leaf stays on {TRUNK_LAYERS[0]}.
+  utl::report "figure global_route clock_leaves_over_banks [dict size $over_banks]"
+  if {{[dict size $over_banks] > 0}} {{
+    utl::warn FLW 262 "Clock leaves with guides lowered onto an SRAM bank: [join [dict keys $over_banks] {{, }}]"
+  }}
+  return [dict size $over_banks]
 }}
 """
 

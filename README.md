@@ -18,20 +18,22 @@ transmit banks along the north edge, the receive banks along the south edge,
 both rows against the east edge, and the lanes' logic along the west edge.
 
 **Status: not signed off.** The RTL is frozen at ade1057. The last verdict
-of the sign-off command is that of run `full2_c16` (one `make signoff` from
-a clean clone of 4e8d925): SIGNOFF OPEN, 27 groups passing and clocks open,
-with 31 of 17,778 register clock pins over the 60 ps slew limit at TT. Run
-`full3_c16` keeps that run's placement and tree and gives registers across
-an SRAM bank their own leaf buffer at global route (af517f2); its ECO now
-repairs in rounds and gives an endpoint that repair misreads a hold buffer
-of its own (01c0338). It routed with no violation, and after the ECO the
-flow's extraction reads setup +1.9 ps at SS and hold +3.8 ps at FF; the
-sign-off command's shift-mode report at FF reads hold +3.8 ps and setup
-+816.7 ps. Its verdict was not in when this was written
-(`runs/full3_c16.rst`). The 4,652 reserved-track shapes first reported
-for that run were a misreading of the conformance check, which is fixed
-(342af2d): it reads 0 on the run's final database. The core clock's skew
-is over the 90 ps budget. Open items stand in `signoff/pending` and below.
+of the sign-off command on a whole run is that of `full2_c16` (one `make
+signoff` from a clean clone of 4e8d925): SIGNOFF OPEN, 27 groups passing
+and clocks open, with 31 of 17,778 register clock pins over the 60 ps slew
+limit at TT. Run `full3_c16` gave registers across an SRAM bank their own
+leaf buffer (af517f2) and routed with no register clock pin over, but its
+ECO database had lost the router's patches to an extraction in the same
+session, so sign-off failed its DRC and LVS (`runs/full3_c16.rst`). The
+ECO now extracts in a session of its own (7cfbdc2), and run `full3b_c16`
+repeats that ECO on `full3_c16`'s routed database for a verdict. The tree
+plan (clock gates copied beside their registers, latency balance, 60 ps
+clock-path limit) and the fenced trunk pass are now in the flow. Run
+`full4_c16` took them through the tree and global route stages: core clock
+skew 48.8 ps at SS and 34.8 ps at FF on global routes against the 90 ps
+budget, setup +0.3 ps at SS and hold +1.6 ps at FF, no overflow
+(`runs/full4_c16.rst`). Its detailed routing was under way when this was
+written. Open items stand in `signoff/pending` and below.
 
 ## Targets and measured results
 
@@ -83,26 +85,30 @@ and 32 carriers, run `synth_first`).
   With each shape's layer read from the path iterator (342af2d) the count
   is 0, and the ECO changed the wiring of 281 nets only, `clk` and
   `ring_clk` not among them.
-- Clock skew (own check, `full3_c16`): the core clock's arrivals spread
-  over more than the 90 ps budget (159.6 ps at SS and 110.6 ps at FF in both modes; the ring clock 66.2 and 40.7 ps). A tree that copies each clock gate
-  beside its registers and balances gated and free subtrees met the budget
-  at global route (49.3 ps, `runs/tree_stage.rst`), but its tree-stage hold
-  repair does not finish, so it stays on the `h-tree` branch.
-- Clock-path transition limit (`clock_path_limit`): 47 clock-network pins
-  ahead of the registers are over 60 ps at TT and 130 at SS in `full3_c16`
-  (worst 124 ps, on roots of gated subtrees whose buffers stand on both
-  sides of a bank), so the SDC does not take the limit yet. The tree of
-  the `h-tree` branch takes it into both modes' SDC.
+- Clock skew (own check): the stock tree of `full3_c16` spread the core
+  clock over 159.6 ps at SS and 110.6 ps at FF on its routed extraction,
+  against the 90 ps budget. The tree plan gives 48.8 ps and 34.8 ps on the
+  global routes of `full4_c16` (ring clock 44.5 and 35.6 ps). It is not yet
+  measured after detailed routing. Its tree stage takes 67 minutes and puts
+  in 8,064 hold buffers, most of them on scan hops from gated registers to
+  free ones, since chains are stitched before the tree exists (row T4 of
+  the design review).
+- Clock-path transition limit (`clock_path_limit`): both modes' SDC now
+  hold every clock-network pin to 60 ps. On the global routes of
+  `full4_c16`, 8 of 23,087 pins are over at SS and none at TT or FF, all on
+  one gate-tree leaf (`clknet_leaf_55_clk`, worst 62.5 ps at
+  `u_rx/u_lookup/u_message_gate/u_icg_clone_5/CLK`). The stock tree of
+  `full3_c16` had 130 over at SS and 47 at TT after detailed routing.
 - Clock layers (`clock_trunk_layers`, `clock_leaf_layers`): in
-  `full3_c16`'s final database 867.7 um of 17,280.6 um of trunk wiring is
-  off M6/M7 (94.98% on them) and 41.4 um of leaf wiring is above M5 (read
-  with the fixed check, 342af2d). A
-  fenced trunk pass kept 99.41% on M6/M7 in a window and has not run on
-  the full die (`runs/trunk_layers.rst`, `h-trunk` branch).
-- The ECO's detailed route walks the whole die twice for a few hundred
-  nets (60 of its 74 minutes in `full3_c16`). An incremental schedule with
-  the stock router as fallback is in the stage (`runs/eco_route.rst`) and
-  has run only on cut-down cases.
+  `full3_c16` 880.4 um of 17,274.1 um of trunk wiring is off M6/M7
+  (94.90% on them) and 41.4 um of leaf wiring is above M5. The route stage
+  now routes the trunk first in a fenced pass of its own, which kept 99.41%
+  on M6/M7 in a window trial (`runs/trunk_layers.rst`); `full4_c16` is its
+  first run on the full die.
+- The ECO's detailed route is incremental (`runs/eco_route.rst`): in
+  `full3b_c16` it routed the round's 323 nets in 31 minutes with no
+  violation and no open net, and the whole stage took 48 minutes against
+  74 in `full3_c16`.
 - The RTL comparison failed once on the final database before the ECO (36
   registers paired otherwise) and passed when run again alone on the same
   database, and passed in `full2_c16`; what made the first run differ is
