@@ -72,3 +72,50 @@ the final stage renames (2,655 nets here). With it all three passed::
    PASS  crossings    11 of 11 items passed, 129 s
 
 so the 373 copied gates pair with the synthesized netlist.
+
+Global route
+------------
+
+The global route stage took 1,291 s. The leaf split found one leaf across
+a bank and moved one. Repair then put in 50 hold buffers and 283 port
+buffers, with no overflow before or after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - ``full3_c16`` (stock tree)
+     - ``full4_c16``
+   * - setup WNS at SS before / after repair (ps)
+     - -30.3 / -20.1
+     - -25.8 / +0.3
+   * - hold WNS at FF before / after repair (ps)
+     - -47.1 / +6.3
+     - -3.7 / +1.6
+   * - overflow
+     - 0
+     - 0
+   * - design area (um2)
+     - 26,451
+     - 26,835
+
+The own clock checks, timed on the stored global routes of a copy of
+``6_grt.odb`` (one corner a session)::
+
+   func   ss     core_clk   15528    367.3    416.1     48.8    90.0
+   func   ff     core_clk   15528    220.6    255.4     34.8    90.0
+   func   ss     ring_clk    2258    371.2    415.7     44.5    90.0
+   func   ff     ring_clk    2258    221.3    256.9     35.6    90.0
+   CLOCK SKEW CHECK PASS
+
+   func   ss          62.5     60 ps       8   23087  u_rx/u_lookup/u_message_gate/u_icg_clone_5/CLK
+   func   tt          46.3     60 ps       0   23087  u_rx/u_lookup/u_message_gate/u_icg_clone_5/CLK
+   func   ff          38.7     60 ps       0   23087  u_rx/u_lookup/u_message_gate/u_icg_clone_5/CLK
+
+Shift mode reads the same. The skew columns are sinks, earliest and latest
+arrival, skew and budget. The eight pins over the clock-path limit at SS
+are the gate-tree leaf ``clknet_leaf_55_clk`` that ``tree6_c16`` showed,
+a BUFx8 driving seven gates and a dummy load. One receive entry leaf
+(``clknet_2_1__leaf_u_rx/g_lane[2].u_lane/g_entry[1].entry_clk_clone_1``)
+still has guides lowered onto a bank (FLW-0262), so it may leave M2 to M5
+there.

@@ -25,3 +25,6 @@ full3_c16,ade1057 (flow af517f2),detailed route,0.0012,0.0,-0.0043,0,0,
 full3_c16,ade1057 (flow c2088f1),ECO,0.0019,0.0,-0.0007,,0,
 full3_c16,ade1057 (flow 4e225c6),ECO in rounds (stopped in round 2),0.0019,0.0,-0.0007,,0,
 full3_c16,ade1057 (flow 01c0338),ECO in rounds,0.0019,0.0,0.0038,,0,26454
+full4_c16,ade1057 (flow c569363),tree,-0.0039,-0.0047,-0.0053,,,26807
+full4_c16,ade1057 (flow c569363),global route,0.0003,0.0,0.0016,0,,26835
+full3b_c16,ade1057 (flow 7cfbdc2),ECO in rounds on full3_c16's route,0.0019,0.0,0.0038,,0,26454
