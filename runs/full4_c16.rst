@@ -119,3 +119,19 @@ a BUFx8 driving seven gates and a dummy load. One receive entry leaf
 (``clknet_2_1__leaf_u_rx/g_lane[2].u_lane/g_entry[1].entry_clk_clone_1``)
 still has guides lowered onto a bank (FLW-0262), so it may leave M2 to M5
 there.
+
+Detailed route
+--------------
+
+The route stage starts with the fenced trunk pass, its first run on the
+full die: 1,826 trunk nets (921 with the stock tree, more now for the gate
+copies, repeaters and balance stages) and 38,150 fence obstructions on M2
+to M5. On the shared machine (sign-off of ``full3b_c16`` beside it, load
+about 22 on 15 cores) its iteration 0 took 41 minutes and left 2,997
+violations, at a peak of 13.8 GB, and iteration 1 had brought them to
+1,956 at 60% after 22 minutes.
+
+That first attempt was stopped at 08:14, 70 minutes in, because the
+pass's own log file, which the router writes buffered, still showed
+iteration 0 at 20%, while the stage's output had moved on. The stage was
+started again at 08:15 with nothing changed.
