@@ -42,15 +42,28 @@ if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
   set parasitics "read from [file tail $::env(SPEF)]"
 } elseif {[grt::have_detailed_route $block]} {
+  # The SPEF is taken again only for a database of the same content.
   set spef_file [file join [file dirname $database] clock_skew.spef]
-  if {![file exists $spef_file] || [file mtime $spef_file] < [file mtime $database]} {
+  set key [lindex [exec sha256sum $database] 0]
+  set kept ""
+  if {[file exists $spef_file.key]} {
+    set stream [open $spef_file.key]
+    set kept [string trim [read $stream]]
+    close $stream
+  }
+  if {![file exists $spef_file] || $kept ne $key} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef_file.new
     file rename -force $spef_file.new $spef_file
-  } else {
-    read_spef $spef_file
+    set stream [open $spef_file.key w]
+    puts $stream $key
+    close $stream
   }
+  # Extraction alone leaves the timer on other parasitics: in run full3b_c16
+  # the extracting session read the core clock at SS 134.9 ps wide and the
+  # sessions that read this SPEF 159.5 ps.
+  read_spef $spef_file
   set parasitics "extracted"
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
