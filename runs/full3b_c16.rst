@@ -85,14 +85,22 @@ proved names them (build/signoff/balta_frm/rtl/points.txt):
   ``offset[0]``, ``offset[1]``, ``offset[5]``, ``offset_plus2[0]`` and
   ``u_rx.u_store.g_bank[2..3].u_bank.enable``
 
-Every register named lies in the receive time base or the store, and each
-group sits behind a register that the RTL holds twice and synthesis keeps
-once. ``offset_plus2[0]`` equals ``offset[0]``, since adding 2 leaves bit
-0 alone, and the store's per-bank enables equal its port enables. Where
-the comparison pairs such registers by name it finds ``offset_phase``,
-whose next state is taken from ``offset``, different, and the registers
-fed from the unpaired ones (the receive count ``own`` and the store's
-port addresses) follow. In ``full2_c16`` the comparison passed on the
+Every register named lies in the receive time base or the store, and both
+groups sit behind registers that carry two names. In the time base the
+RTL holds equal bits twice: ``offset_plus2[0]`` and ``offset_plus4[0]``
+equal ``offset[0]``, and ``offset_plus4[1]`` equals ``offset[1]``, because
+adding 2 or 4 leaves the low bits alone and the frame wrap subtracts 5,760,
+a multiple of 128. Synthesis keeps one flop for each such set. In the store
+each bank's ``port_enable`` flop drives the SRAM wrapper's ``enable``
+input, and once the hierarchy is flattened both names belong to one net,
+so the flop can be read under either (the final netlist names it
+``port_enable``, the comparison's reading of the RTL
+``g_bank[b].u_bank.enable``). Where the comparison pairs by name it
+finds ``offset_phase``, whose next state is taken from ``offset``,
+different, and the registers fed from the unpaired ones (the receive count
+``own`` and the store's port addresses) follow. Why ``offset[5]`` is among
+the unpaired bits was not found.
+In ``full2_c16`` the comparison passed on the
 same RTL and synthesis. This run shared the machine with another run's
 tree and routing stages (load 14 to 24 on 15 cores), as the failing run
 of ``full_c16`` did with its own stages. A second ``--only rtl`` run on
