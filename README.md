@@ -18,22 +18,24 @@ transmit banks along the north edge, the receive banks along the south edge,
 both rows against the east edge, and the lanes' logic along the west edge.
 
 **Status: not signed off.** The RTL is frozen at ade1057. The last verdict
-of the sign-off command on a whole run is that of `full2_c16` (one `make
-signoff` from a clean clone of 4e8d925): SIGNOFF OPEN, 27 groups passing
-and clocks open, with 31 of 17,778 register clock pins over the 60 ps slew
-limit at TT. Run `full3_c16` gave registers across an SRAM bank their own
-leaf buffer (af517f2) and routed with no register clock pin over, but its
-ECO database had lost the router's patches to an extraction in the same
-session, so sign-off failed its DRC and LVS (`runs/full3_c16.rst`). The
-ECO now extracts in a session of its own (7cfbdc2), and run `full3b_c16`
-repeats that ECO on `full3_c16`'s routed database for a verdict. The tree
-plan (clock gates copied beside their registers, latency balance, 60 ps
-clock-path limit) and the fenced trunk pass are now in the flow. Run
+of the sign-off command is that of run `full3b_c16` (7cfbdc2, the ECO
+repeated on `full3_c16`'s routed database): SIGNOFF FAIL, with 27 groups
+passing and only the RTL comparison failing, on 36 registers of the
+receive time base and the store that sit behind registers with two names
+(`runs/full3b_c16.rst`). It is the miss that `full_c16` showed once and
+that passed when run again. The clocks group passes for the first time
+(register clock pins at most 47.4 ps at TT, port skew 40.5 ps at SS
+against 45.2 ps), and DRC and LVS are clean now that the ECO extracts in
+a session of its own. The own clock-skew check still fails that run's
+stock tree (159.5 ps at SS against 90 ps).
+
+The tree plan (clock gates copied beside their registers, latency balance,
+60 ps clock-path limit) and the fenced trunk pass are now in the flow. Run
 `full4_c16` took them through the tree and global route stages: core clock
-skew 48.8 ps at SS and 34.8 ps at FF on global routes against the 90 ps
-budget, setup +0.3 ps at SS and hold +1.6 ps at FF, no overflow
-(`runs/full4_c16.rst`). Its detailed routing was under way when this was
-written. Open items stand in `signoff/pending` and below.
+skew 48.8 ps at SS and 34.8 ps at FF on global routes, setup +0.3 ps at SS
+and hold +1.6 ps at FF, no overflow (`runs/full4_c16.rst`). Its detailed
+routing was under way when this was written. Open items stand in
+`signoff/pending` and below.
 
 ## Targets and measured results
 
@@ -109,10 +111,15 @@ and 32 carriers, run `synth_first`).
   `full3b_c16` it routed the round's 323 nets in 31 minutes with no
   violation and no open net, and the whole stage took 48 minutes against
   74 in `full3_c16`.
-- The RTL comparison failed once on the final database before the ECO (36
-  registers paired otherwise) and passed when run again alone on the same
-  database, and passed in `full2_c16`; what made the first run differ is
-  not known.
+- The RTL comparison failed in `full_c16` (once, then passed alone on the
+  same database), passed in `full2_c16`, and failed again in `full3b_c16`,
+  each time on the same 36 registers of the receive time base and the
+  store. Both failing runs shared the machine with other stages. The
+  registers behind them carry two names: equal low bits of the offset
+  held twice in the RTL and kept once by synthesis, and the store's port
+  enables, which are also the SRAM wrappers' enable inputs once the
+  hierarchy is flattened (`runs/full3b_c16.rst`). A repeat on the same
+  database was started.
 - Four mutants survive the bench. Each changes nothing that a port can show:
   bit 3 of the receive FIFO drop sum (eight drops in one cycle cannot occur),
   two registers that load in a cycle in which nothing reads them
