@@ -41,28 +41,32 @@ routing was under way when this was written. Open items stand in
 
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack +6.9 ps at SS, +156.2 at TT, +231.8 at FF in func | `full2_c16`, ade1057 (flow 4e8d925), make signoff |
-| hold | slack >= 0 | met: +4.0 ps at FF, +14.8 at TT, +23.3 at SS, in both modes | `full2_c16`, make signoff |
-| register clock-pin slew at TT | <= 60 ps | 31 of 17,778 pins over, worst 147.9 ps (open; leaf nets routed round receive bank 0) | `full2_c16`, make signoff |
-| port skew at port registers | as locked | core clock 41.2 ps at SS (at most 45.2 ps), passes at every corner in both modes | `full2_c16`, make signoff |
-| ring clock | 20 ns | met in func | `full2_c16` |
-| scan shift | 5 ns | met: setup +739.5 ps at SS, hold +4.0 ps at FF in shift (in `full_c16`, before the shift SDC held both resets inactive, missed by 2.48 ns) | `full2_c16`, make signoff |
-| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full2_c16` |
-| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`) | sign-off bench, `full2_c16` |
-| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`) | sign-off bench, `full2_c16` |
-| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full2_c16` |
-| bench, gate simulation, mutants, coverage | pass | pass: 16 of 16 bench items, 24 of 24 gate-level runs (synthesized and final netlists), mutants (96.7%, 85.0% in control) and coverage | `full2_c16` |
-| equivalence, crossings, LVS, DRC | pass | pass (DRC on 113 of the die's 561 windows, as the command draws them) | `full2_c16` |
-| bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | `full2_c16`; in CI through `make test` |
-| SLVT share | <= 28% of instances | 4.94% of 882,307 instances (8.81% of logic cells) | `full2_c16`, own check |
-| static IR drop | <= 2% per rail | 0.96% on VDD (6.71 mV), workload at the 20 ns ring clock | `full2_c16`, make signoff |
-| clock wiring above the last stage on M6/M7 | all | 94.56% of 15,914.5 um (open) | `full2_c16`, own check |
-| block shapes on reserved M6/M7 tracks | 0 | 0 on 1,887 tracks | `full2_c16`, own check |
-| padding on cells with five or more signal pins | every instance | 25,347 of 25,347 | `full2_c16`, own check |
-| starting utilization | 48% | 47.69% (die 160.92 x 321.84 um, 51,790 um2; core 156.60 x 317.52 um) | `full2_c16`, own check |
+| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack +6.3 ps at SS, +154.5 at TT, +228.7 at FF in func | `full3b_c16`, ade1057 (flow 7cfbdc2), make signoff |
+| hold | slack >= 0 | met: +3.8 ps at FF, +10.8 at TT, +21.9 at SS, in both modes | `full3b_c16`, make signoff |
+| register clock-pin slew at TT | <= 60 ps | met: worst 47.4 ps, 0 of 17,778 pins over | `full3b_c16`, make signoff |
+| port skew at port registers | as locked | core clock 40.5 ps at SS (at most 45.2 ps), passes at every corner in both modes | `full3b_c16`, make signoff |
+| clock skew per clock, mode and corner | 90 ps (specification) | 159.5 ps at SS, 110.6 ps at FF on the stock tree (open); 48.8 and 34.8 ps with the tree plan on global routes | `full3b_c16` own check; `full4_c16` at global route |
+| clock-path transition limit | 60 ps at every clock-network pin | 8 of 23,087 pins over at SS, none at TT or FF, on global routes (open) | `full4_c16` at global route |
+| ring clock | 20 ns | met in func | `full3b_c16` |
+| scan shift | 5 ns | met: setup +737.6 ps at SS, hold +3.8 ps at FF in shift | `full3b_c16`, make signoff |
+| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full3b_c16` |
+| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full3b_c16`; `tb/carrier_capacity.py` |
+| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full3b_c16`; `tb/carrier_capacity.py` |
+| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full3b_c16` |
+| bench, gate simulation, mutants, coverage | pass | pass: 16 of 16 bench items, 24 of 24 gate-level runs (synthesized and final netlists), mutants (96.7%, 85.0% in control) and coverage | `full3b_c16` |
+| equivalence, crossings, LVS, DRC | pass | pass (DRC on 113 of the die's 561 windows, as the command draws them) | `full3b_c16` |
+| RTL comparison | pass | fail: 36 of 17,769 registers (open; passed in `full2_c16`) | `full3b_c16` |
+| bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | `full3b_c16`; in CI through `make test` |
+| SLVT share | <= 28% of instances | 4.96% of 882,139 instances (8.81% of logic cells) | `full3b_c16`, own check |
+| static IR drop | <= 2% per rail | 0.96% on VDD (6.71 mV), 0.80% on VSS, workload at the 20 ns ring clock | `full3b_c16`, make signoff |
+| clock wiring above the last stage on M6/M7 | all | 94.90% of 17,274.1 um (open) | `full3b_c16`, own check |
+| leaf clock wiring outside M2 to M5 | 0 um | 41.4 um (open) | `full3b_c16`, own check |
+| block shapes on reserved M6/M7 tracks | 0 | 0 on 1,887 tracks | `full3b_c16`, own check |
+| padding on cells with five or more signal pins | every instance | 25,347 of 25,347 | `full3b_c16`, own check |
+| starting utilization | 48% | 47.69% (die 160.92 x 321.84 um, 51,790 um2; core 156.60 x 317.52 um) | `full3b_c16`, own check |
 | planned size | 85,000 cells at synthesis (the requirements' first estimate was about 50,000) | 84,113 at synthesis, 86,159 after placement (ceiling 170,000) | `synth_first`, `place_c16` |
-| scan chains | 16: 13 core chains balanced to within one flop, 3 ring chains | 13 core chains of 1,193 or 1,194 flops, 3 ring chains of 752 or 753; all 17,778 flops shift in simulation | `full2_c16`, own checks |
-| router DRC | 0 | 0 violations after detailed routing and after the ECO | `full2_c16` |
+| scan chains | 16: 13 core chains balanced to within one flop, 3 ring chains | 13 core chains of 1,193 or 1,194 flops, 3 ring chains of 752 or 753; all 17,778 flops shift in simulation | `full3b_c16`, own checks |
+| router DRC | 0 | 0 violations after detailed routing and after the ECO | `full3b_c16` |
 
 The SRAM figures rest on the abstract, typical-only fakeram model and are
 estimates. The planned size was corrected from the requirements' estimate of
