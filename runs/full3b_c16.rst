@@ -103,6 +103,16 @@ the unpaired bits was not found.
 In ``full2_c16`` the comparison passed on the
 same RTL and synthesis. This run shared the machine with another run's
 tree and routing stages (load 14 to 24 on 15 cores), as the failing run
-of ``full_c16`` did with its own stages. A second ``--only rtl`` run on
-this database was started with less beside it; its result is in the next
-section when it is in.
+of ``full_c16`` did with its own stages. A second run of the group alone
+(``signoff run signoff/balta_frm.toml --only rtl -j 3``, with the route
+stage of ``full4_c16`` beside it, load about 12) passed on this database::
+
+   PASS  rtl          7 of 7 items passed, 2147 s
+           note: not a full proof: 3 of 54733 compare points rest on 20000 random cycles (u_rx.u_lookup.judge_pair[4], u_rx.u_lookup.matched_pair[4], u_rx.u_lookup.message_pair[4])
+
+The same inputs thus gave two outcomes, and the failing run took three
+times as long. We take that as the comparison running out of time on the
+registers that it has to pair by function, since its tools have time-outs
+that the configuration's ``patience`` multiplies. The sign-off
+configuration now sets ``patience = 3``. Whether that is enough is known
+only once a loaded run passes with it.

@@ -1,6 +1,12 @@
 include = "signoff/balta_frm.limits.toml"
 design = "design.json"
 
+# The RTL comparison failed twice on 36 receive registers while the machine
+# ran other stages beside it (6,537 s in run full3b_c16) and passed on the
+# same database with less beside it (2,147 s), so its tools get three times
+# the stock time-outs.
+patience = 3
+
 [files]
 synth = "build/balta_frm/synth.v"
 odb = "build/balta_frm/7_final.odb"

@@ -122,8 +122,10 @@ and 32 carriers, run `synth_first`).
   registers behind them carry two names: equal low bits of the offset
   held twice in the RTL and kept once by synthesis, and the store's port
   enables, which are also the SRAM wrappers' enable inputs once the
-  hierarchy is flattened (`runs/full3b_c16.rst`). A repeat on the same
-  database was started.
+  hierarchy is flattened (`runs/full3b_c16.rst`). Run again alone on the
+  same database it passed, in 2,147 s against 6,537 s, so the sign-off
+  configuration now gives its tools three times the stock time-outs
+  (`patience = 3`). No loaded run has passed with it yet.
 - Four mutants survive the bench. Each changes nothing that a port can show:
   bit 3 of the receive FIFO drop sum (eight drops in one cycle cannot occur),
   two registers that load in a cycle in which nothing reads them
