@@ -22,8 +22,8 @@ of the sign-off command is that of run `full3b_c16` (7cfbdc2, the ECO
 repeated on `full3_c16`'s routed database): SIGNOFF FAIL, with 27 groups
 passing and only the RTL comparison failing, on 36 registers of the
 receive time base and the store that sit behind registers with two names
-(`runs/full3b_c16.rst`). It is the miss that `full_c16` showed once and
-that passed when run again. The clocks group passes for the first time
+(`runs/full3b_c16.rst`). It is the miss that `full_c16` showed once, and
+again the group passed when run alone on the same database. The clocks group passes for the first time
 (register clock pins at most 47.4 ps at TT, port skew 40.5 ps at SS
 against 45.2 ps), and DRC and LVS are clean now that the ECO extracts in
 a session of its own. The own clock-skew check still fails that run's
