@@ -504,34 +504,32 @@ The block is not signed off. These items stand in ``signoff/pending`` or
 among the README's open items, each with the run that measured it. The two
 clock-layer items are also in the Balta-FRM rule conformance.
 
-- Register clock-pin slew (sign-off clocks group, open in ``full2_c16``):
-  31 of 17,778 register clock pins over 60 ps at TT, worst 147.9 ps, on leaf
-  nets with registers on both sides of receive bank 0. The flow now gives
-  registers across a bank, or beyond 60 um of their buffer, a leaf buffer of
-  their own at global routing and in the ECO. In ``full3_c16`` no register
-  clock pin was over after detailed routing (worst 47.4 ps on the route's
-  extraction), but that run has no sign-off verdict yet.
-- Hold after the ECO: ``full3_c16``'s ECO left one scan-input endpoint at
-  -0.7 ps at FF, which sign-off's shift mode is likely to fail. The ECO stage
-  now repairs in up to three rounds until hold slack is at least 1 ps on the
-  flow's extraction. No complete run has used it yet.
-- Clock-path transition limit (``clock_path_limit``): the SDC sets none, so
-  the project's clock-slew check has nothing to judge against. With 60 ps, 47 of 21,622
-  clock-network pins are over at TT and 130 at SS in ``full3_c16`` after
-  detailed routing (worst 124.0 ps at TT, on the root net of a gated subtree
-  that crosses a bank), and 51 and 135 in ``full2_c16``.
+- Clock skew (own check, 90 ps per clock, mode and corner): the stock tree
+  of ``full3b_c16`` spreads the core clock over 159.5 ps at SS and 110.6 ps
+  at FF. The flow's tree now copies each clock gate beside its registers
+  and balances gated against free subtrees, which gives 48.8 and 34.8 ps on
+  the global routes of ``full4_c16``. No routed run of that tree has been
+  through sign-off yet.
+- Clock-path transition limit (``clock_path_limit``): both modes' SDC now
+  hold every clock-network pin to 60 ps. On the global routes of
+  ``full4_c16`` 8 of 23,087 pins are over at SS and none at TT or FF, all
+  on one leaf of the gate tree. The stock tree of ``full3_c16`` had 130 over
+  at SS and 47 at TT after detailed routing.
 - Clock wiring above the last buffer level off M6/M7
-  (``clock_trunk_layers``): 865.4 of 15,914.5 um (94.56% on M6/M7) in
-  ``full2_c16``, where the detailed router leaves the trunk's guides near
-  pins and beside supply via stacks.
-- Leaf clock wiring above M5 (``clock_leaf_layers``): 513.9 um on 1,907 leaf
-  nets in ``full2_c16``, 504.8 um of it on 29 leaves across an SRAM bank.
-  The leaf split at global routing is meant to remove those, and no later
-  run has been through the conformance check yet.
-- The RTL comparison failed once on the final database before the ECO (36
-  registers paired otherwise) and passed when run again alone on the same
-  database and in ``full2_c16``. What made the first run differ is not
-  known.
+  (``clock_trunk_layers``): 880.4 of 17,274.1 um (94.90% on M6/M7) in
+  ``full3b_c16``, where the detailed router leaves the trunk's guides near
+  pins and beside supply via stacks. The route stage now routes the trunk
+  first in a fenced pass of its own, whose first full-die run is
+  ``full4_c16``.
+- Leaf clock wiring above M5 (``clock_leaf_layers``): 41.4 um on 1,918 leaf
+  nets in ``full3b_c16``, 36.4 um of it on one fourth-level net of the
+  register tree that also clocks a register beside banks that block M1 to
+  M4.
+- The RTL comparison (sign-off rtl group) failed in ``full_c16`` and in
+  ``full3b_c16`` on the same 36 receive registers, each time on a loaded
+  machine, and passed when run again alone on the same databases and in
+  ``full2_c16``. The sign-off configuration now gives its tools three times
+  the stock time-outs.
 - Four mutants survive the testbench. None changes anything that a port can
   show.
 
