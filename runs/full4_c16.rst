@@ -135,3 +135,38 @@ That first attempt was stopped at 08:14, 70 minutes in, because the
 pass's own log file, which the router writes buffered, still showed
 iteration 0 at 20%, while the stage's output had moved on. The stage was
 started again at 08:15 with nothing changed.
+
+The second attempt ran the pass to its end in 86 minutes (iteration 0 in
+about 30, the load falling once the sign-off run beside it ended):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk pass iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - violations after it
+     - 2,997
+     - 880
+     - 768
+     - 478
+     - 430
+
+::
+
+   figure route_trunk drc_violations 430
+   figure route_trunk unrouted_nets 0
+   figure route_trunk nets_left_to_main_route 175
+
+The conformance check on a copy of ``6_trunk.odb`` (trunk nets routed,
+nothing else) reads::
+
+   clock_trunk_on_m6_m7: 99.02% of 16184.4 um on 1826 nets above the final stage (2127.7 um of pin access apart)
+   clock_trunk_off_m6_m7: 158.7 um
+
+against 94.90% and 880.4 um after the stock route of ``full3_c16``. The
+175 nets left in a violation keep their wires and guides, and the main
+route repairs them, so the figure after it can differ.
