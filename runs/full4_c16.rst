@@ -170,3 +170,8 @@ nothing else) reads::
 against 94.90% and 880.4 um after the stock route of ``full3_c16``. The
 175 nets left in a violation keep their wires and guides, and the main
 route repairs them, so the figure after it can differ.
+
+The main route started at 09:42 from ``6_trunk.odb``. Its iteration 0 was
+at 80% with 14,449 violations after 38 minutes, beside a CI run, when this
+record was last written. The ECO, final stage, own checks and sign-off of
+this run have not run yet.
