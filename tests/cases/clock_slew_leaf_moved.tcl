@@ -1,5 +1,6 @@
 set corners {ss}
 source flow/scripts/corners.tcl
+source tests/cases/first_scan_leaf.tcl
 read_db $::env(DB)
 set block [ord::get_db_block]
 
@@ -7,16 +8,7 @@ set block [ord::get_db_block]
 # The leaf buffer of the first scan flop in instance order goes 80 um
 # away from its registers, across the core, so that its leaf net runs long
 # and its register clock pins read far over the limit.
-set leaf ""
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set leaf [$driver getInst]
-      break
-    }
-  }
-}
+set leaf [first_scan_leaf $block]
 if {$leaf eq ""} {
   utl::error FLW 292 "No buffer-driven register leaf in $::env(DB)."
 }
