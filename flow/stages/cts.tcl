@@ -55,6 +55,30 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
+# GATE LEAVES
+# A clock gate's CLK pin loads its leaf with 2.13 fF at SS, four and a half
+# times a register's 0.46 fF (the kit's LVT SS Liberty), and the tree
+# builder clusters gates by count as it clusters registers. A BUFx8 with
+# seven gates and a dummy load reached 62.5 ps at SS on global routes, over
+# the 60 ps clock-path limit (clknet_leaf_55_clk, run full4_c16). Every
+# tree buffer that drives a gate takes the largest buffer of the list; the
+# latency balance below then sees the faster gate tree.
+set gate_leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set gate_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^BUFx(4|8)_} [[[$driver getInst] getMaster] getName]]} {
+    dict set gate_leaves [[$driver getInst] getName] [$driver getInst]
+  }
+}
+foreach buffer [dict values $gate_leaves] {
+  $buffer swapMaster $gate_leaf_master
+}
+utl::report "figure cts gate_leaves_upsized [dict size $gate_leaves]"
+
 # SRAMS ON THE REGISTER TREE
 # Each bank is fed from beside the nearest leaf buffer of ungated registers,
 # because the registers nearest a bank are mostly behind clock gates, whose
