@@ -166,6 +166,12 @@ repair_clock_nets -max_wire_length 40
 source flow/scripts/clock_balance.tcl
 balance_clock_latency 40.0 5
 
+# SCAN CHAINS BY CLOCK LEAF
+# Each chain keeps its flops and takes them leaf by leaf, so that few hops
+# cross from one subtree to another (flow/scripts/restitch_by_leaf.tcl).
+source flow/scripts/restitch_by_leaf.tcl
+restitch_chains_by_leaf 16
+
 # PROPAGATED CONSTRAINTS
 # The port budgets are measured from the mean clock arrival, so the
 # constraints are read again once the tree exists.
