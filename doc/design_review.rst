@@ -302,7 +302,13 @@ of counted cells, and with four signal pins they need no padding.
        by the repair, is the SI pin of
        ``u_tx/u_timebase/expire_column[7]``, fed by a gated transmit queue
        row register at 313.2 ps and clocked by an ungated register at 410.8
-       ps (-58.8 ps). Not yet fixed or counted
+       ps (-58.8 ps). Part of the fix is made (b301cfc): after the
+       latency balance each chain keeps its flops and takes them leaf by
+       leaf, which on ``full5_c16``'s built tree cut hops between clock
+       nets from 14,015 to 2,804, the hold repair's endpoints under its
+       15 ps margin from 14,025 to 4,691 and its buffers to 1,985 (8,064 in
+       ``full4_c16``; runs/trials/restitch_trial.tcl). The ring sections
+       are not cut along the chain, and no lockup latch is used
    * - T5
      - Copying multiplies the loads of every enable. The enables of
        ``u_config.u_active_gate`` (core reset or ``copy_go``) and

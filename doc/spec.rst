@@ -354,7 +354,10 @@ Scan and clock gating
 
 The design has full scan with 16 chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. Each chain stays in one clock domain and is stitched by
-location after placement. The ring domain, with its 2,245-bit chain at
+location after placement. Once the clock tree is built, each chain keeps
+its flops but takes them leaf by leaf: the flops of one clock leaf net
+follow each other, and the leaves come in the order of their first flop, so
+that few hops cross from one subtree to another. The ring domain, with its 2,245-bit chain at
 C = 16, takes chains 13 to 15. The other 13 serve the core domain, whose
 15,520 flops (the four-message lane FIFOs and the counters came on top of
 the first estimate) are cut into chains balanced to within one flop, 1,193
