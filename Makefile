@@ -253,10 +253,15 @@ $(REPORTS)/liberty_readback.rpt: $(STAMPS)/views.done scripts/liberty_readback.p
 # any part fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/balta_frm
 SIGNOFF_FLAGS ?=
+# The sign-off command takes eight cores. The own checks, the picture and the
+# views beside it run on three threads each, so that the machine's 15 cores
+# are not oversubscribed: the RTL comparison failed twice in runs
+# that shared the machine (full_c16, full3b_c16) and passed alone.
+SIDE_THREADS := 3
 
 signoff:
 	$(MAKE) final
-	$(MAKE) -k -j4 -Otarget signoff-run own-checks route-image views
+	$(MAKE) -k -j4 -Otarget THREADS=$(SIDE_THREADS) signoff-run own-checks route-image views
 
 signoff-run:
 	signoff run signoff/balta_frm.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
