@@ -70,15 +70,16 @@ if {[llength $split_nets] > 0} {
   check_placement -verbose
 }
 
-# GLOBAL ROUTES
-# Repair estimates the nets that it changes from global routes, and a routed
-# database read back holds none that it can use (RSZ-0074). The design is
-# routed globally again, as in its own stage, while its wires stay.
+# ESTIMATES
+# Repair estimates the nets that it changes. The installed global router
+# routes only nets that have no wire, so on a routed design it routes none
+# (run full5_c16: "Routed nets: 0", and estimate_parasitics -global_routing
+# then stops with EST-0005). The changed nets are estimated from placement,
+# under the extracted wires of every other net, and once they have lost
+# their wires the global router routes exactly those.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
-pin_access
-global_route -allow_congestion
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 
 # EXTRACTED WIRES
 # Extraction rewrites every wire of its session's design as one tree and
@@ -102,27 +103,6 @@ proc extract_apart {database spef} {
 extract_apart $build_dir/6_eco_start.odb $build_dir/6_eco_start.spef
 report_stage_figures eco_start
 
-# Repair builds each net's tree from its global route, and on some nets the
-# router's tree misses a pin (RSZ-0074 on a three-pin net in run eco3_c16),
-# which stops the command. Repair then runs on placement estimates, with the
-# extracted wires read over them again.
-proc repair_on_routes {spef args} {
-  global corners
-  if {![catch {uplevel 1 $args} message]} {
-    return
-  }
-  if {![string match *RSZ-0074* $message]} {
-    error $message
-  }
-  utl::warn FLW 243 "[lindex $args 0] stopped on a global route ($message), repairing on placement estimates."
-  utl::report "figure eco repair_on_placement_estimates 1"
-  estimate_parasitics -placement
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-  uplevel 1 $args
-}
-
 # Worst slack over the loaded corners, in ps
 proc worst_slack {min_max} {
   global corners
@@ -139,18 +119,14 @@ proc worst_slack {min_max} {
 # on them. Pin swaps and buffer removal would change nets without a new or
 # resized cell to mark them, so they are off. The first round also mends the
 # electrical limits and takes the split leaves.
-proc eco_round {round spef hold_margin} {
+proc eco_round {round hold_margin} {
   global block build_dir platform_dir split_nets hold_floor
   set before [cell_places]
-  if {[catch {global_route -start_incremental} message]} {
-    utl::warn FLW 246 "Round $round found no global routes to repair on ($message), so the last routed design stands."
-    return 0
-  }
 
   if {$round == 1} {
-    repair_on_routes $spef repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 10 -cap_margin 10
   }
-  repair_on_routes $spef repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_pin_swap -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_pin_swap -skip_buffer_removal -verbose
 
   # Endpoints under the floor on the extracted wires get their own hold
   # buffer before repair_timing runs. Its first move replaces a net's
@@ -158,7 +134,7 @@ proc eco_round {round spef hold_margin} {
   # input at +5.0 ps that the extraction put at -0.7 ps: a second round
   # inserted no buffer and took the endpoint for mended.
   mend_hold $hold_floor 40 1 0
-  repair_on_routes $spef repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
   mend_hold 0 40 4 0
 
   # Where a new cell finds no room among locked neighbours (DPL-0036), or a
@@ -238,7 +214,17 @@ proc eco_round {round spef hold_margin} {
   destroy_wires [dict values $nets]
   utl::report "figure eco round${round}_changed_cells [llength $changed]"
   utl::report "figure eco round${round}_rerouted_nets [dict size $nets]"
-  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco_$round.rpt
+  pin_access
+  global_route -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco_$round.rpt
+  set unrouted 0
+  foreach net [dict values $nets] {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      incr unrouted
+    }
+  }
+  if {$unrouted > 0} {
+    utl::error FLW 247 "Round $round: $unrouted of [dict size $nets] nets to route again have no global route."
+  }
   lower_clock_leaf_guides
 
   # DETAILED ROUTE
@@ -252,7 +238,6 @@ proc eco_round {round spef hold_margin} {
   set_thread_count $::flow_threads
   utl::report "figure eco round${round}_route_attempts $attempt"
   utl::report "figure eco round${round}_drc_violations [drt::detailed_route_num_drvs]"
-  return 1
 }
 
 # The flow's extraction and sign-off's agreed within 0.1 ps on hold at FF
@@ -265,9 +250,7 @@ set hold_floor 1.0
 set spef $build_dir/6_eco_start.spef
 set rounds 0
 for {set round 1} {$round <= 3} {incr round} {
-  if {![eco_round $round $spef 5]} {
-    break
-  }
+  eco_round $round 5
   set rounds $round
   set spef $build_dir/6_eco_round$round.spef
   extract_apart $build_dir/6_eco_round$round.odb $spef
