@@ -76,9 +76,15 @@ if {[llength $split_nets] > 0} {
 # (run full5_c16: "Routed nets: 0", and estimate_parasitics -global_routing
 # then stops with EST-0005). The changed nets are estimated from placement,
 # under the extracted wires of every other net, and once they have lost
-# their wires the global router routes exactly those.
+# their wires the global router routes exactly those. It is still called
+# once here, although it routes nothing: without that call, the first buffer
+# that the session inserts after repair_timing has run reaches the router's
+# net callback and crashes it (signal 11 in GlobalRouter::addDirtyNet, in
+# run full5_c16 and in a cut-down session on its routed database, which
+# passed with the call).
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
+global_route -allow_congestion
 estimate_parasitics -placement
 
 # EXTRACTED WIRES
