@@ -141,3 +141,50 @@ once the changed nets have lost their wires, so that it routes exactly
 those. The ECO was started again at 13:55 from ``6_route.odb``, with the
 final stage and the sign-off line at c70e2c5 (side parts on three
 threads, ab51fc1).
+
+The second attempt (c70e2c5) stopped 10 minutes in, on the first hold
+buffer::
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# odb::dbITerm::connect(odb::dbNet*)
+    ...
+    8# rsz::insert_buffer_before_load_cmd(...)
+
+Cut-down sessions on a copy of ``6_route.odb`` showed that a buffer
+inserted after ``repair_timing`` crashes so unless the global router has
+been called once in the session, even though it routes nothing there, and
+that the router then routes a net whose wire was destroyed. The third
+attempt (34521b7) calls it once at the start and ran from 14:17.
+
+One round: repair found no setup miss, one endpoint under the 1 ps floor
+got a hold buffer of its own, and 8 nets (the changed cell's and its 2
+neighbours') were routed again with no violation and no open net. The
+incremental route still walks the whole die: its first pass took 13 min
+13 s on 12 threads for those 8 nets (55 violations, then 0), 951 s in all::
+
+   figure eco round1_changed_cells 1
+   figure eco round1_rerouted_nets 8
+   figure eco round1_incremental_seconds 951
+   figure eco round1_drc_violations 0
+   figure eco round1_hold_wns_ps 7.0
+   figure eco round1_setup_wns_ps 9.6
+
+The stage took 1,560 s, the final stage 441 s and the GDS 18 s. The final
+stage's extraction at SS, TT and FF::
+
+   figure final setup_ss_wns_ps 8.1
+   figure final hold_ss_wns_ps 24.4
+   figure final setup_tt_wns_ps 156.7
+   figure final hold_tt_wns_ps 15.4
+   figure final setup_ff_wns_ps 226.8
+   figure final hold_ff_wns_ps 5.9
+
+Time to the GDS, stage by stage, is 11,587 s (3 h 13 min): 632 s to
+placement, 953 s for the tree, 843 s for global routing, 7,140 s for the
+trunk pass and detailed routing, 1,560 s for the ECO and 459 s for the
+final stage and GDS.
+
+The routed picture stopped on ``xvfb-run: No such file or directory``:
+this machine had no xvfb until it was installed during the sign-off
+command (the README lists it among the tools).
