@@ -11,9 +11,9 @@ slot table, weights, delays and address map and reads back the status
 counters. The block is one flat level, `balta_frm`, on ASAP7 at 1.10592 GHz
 (904 ps), with full scan and clock gating, built for `NUM_CARRIERS` = 16.
 
-<img src="runs/full3_c16_route.png" width="150" alt="routed layout">
+<img src="runs/full5_c16_route.png" width="150" alt="routed layout">
 
-The picture is the routed design of run `full3_c16` (supply nets hidden): the
+The picture is the routed design of run `full5_c16` (supply nets hidden): the
 transmit banks along the north edge, the receive banks along the south edge,
 both rows against the east edge, and the lanes' logic along the west edge.
 
@@ -157,11 +157,12 @@ inputs changes.
 `signoff run signoff/balta_frm.toml` (every group, both modes, SS, TT and FF),
 the project's own checks, the routed picture and the hand-off views side by
 side, and fails if any of them fails. `make signoff SIGNOFF_FLAGS=--record`
-also renews `runs/signoff.csv`. It took seven and a half hours on 15 cores
-in run `full2_c16`: 17 min to placement, 74 for the tree, 31 for global
-routing, 106 for detailed routing, 72 for the ECO, 10 for the final stage
-and 2 h 13 min for the sign-off command (the own checks and views run
-beside it). The block is one flat level, so the command's timing is
+also renews `runs/signoff.csv`. In run `full5_c16`, with nothing else on
+the 15 cores, the stages took 3 h 13 min to the GDS: 11 min to placement,
+16 for the tree, 14 for global routing, 119 for the trunk pass and
+detailed routing, 26 for the ECO and 8 for the final stage and GDS. The
+sign-off command then runs on eight cores, with the own checks, the
+picture and the views beside it on three threads each. The block is one flat level, so the command's timing is
 already flat and no separate flat-timing script is needed. The own checks, each also a
 target of its own:
 
