@@ -188,3 +188,119 @@ final stage and GDS.
 The routed picture stopped on ``xvfb-run: No such file or directory``:
 this machine had no xvfb until it was installed during the sign-off
 command (the README lists it among the tools).
+
+Sign-off
+--------
+
+The sign-off line of ``make signoff`` (side parts on three threads) ran
+from 14:51 to 15:28. The sign-off command took 2,218 s on eight cores::
+
+   SIGNOFF PASS balta_frm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Lock is not applicable in a clone beside which the locked limits do not
+lie; ``signoff lock`` in the project's own checkout compares them. The
+record check is not applicable under ``--record``, which wrote
+``runs/signoff.csv`` from this run. The RTL comparison passed in 1,398 s
+(17,784 of 17,787 registers proved, 3 on 20,000 random cycles, as in the
+passing run of ``full3b_c16``'s database), with ``patience = 3`` and the
+side parts on three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - slack
+     - setup +3.7 ps at SS, +153.5 at TT, +229.0 at FF in func; shift setup
+       +741.1 ps at SS; hold +24.4 ps at SS, +16.2 at TT, +5.9 at FF in
+       both modes
+   * - clocks
+     - register clock pins at TT worst 33.8 ps (0 of 17,778 over 60 ps);
+       port skew 28.2 ps at SS against 45.2 ps (612 port registers), ring
+       clock 40.0 ps against 1 ns; clock skew 53.8 ps, latency 335.0 ps at
+       SS
+   * - ir
+     - 0.96% on VDD (6.71 mV), 0.80% on VSS
+   * - drc, lvs, routing
+     - 0 violations, 0 wires missing from the GDS, 0 opens, 0 shorts; the
+       deck on 113 of the die's 561 windows, 74,358 markers in 13 rules
+       that stock blocks break too not judged
+   * - power
+     - 64.5 mW at TT on the workload (49.0 mW in the SRAM models)
+   * - rtl, equiv, structure, crossings, bench, gatesim, mutants, coverage
+     - pass: 288 of 288 outputs and 17,784 of 17,787 registers proved;
+       mutants 96.7% (control 85.0%); lines 98.7%, branches 97.8%
+
+Worst paths
+~~~~~~~~~~~
+
+Setup at SS in func, +3.7 ps: ``txs_carrier[3]`` to
+``u_tx/u_builder/hold_base[9]`` D, the path that limited ``full3b_c16``
+too. It starts after the sample port's 362 ps input budget and carries two
+hold buffers, one on the input (77.1 ps at SS on global routes) and one at
+the D pin, which short paths into the same register also use.
+
+Hold at FF, +5.9 ps in both modes: ``u_tx/u_builder/write_payload[116]``
+to TX bank 1's ``wd_in[116]``. The bank's 50 ps input hold binds, and its
+clock pin (0.2225 ns, through a two-buffer chain from the register tree)
+arrives 43.3 ps after the launching register's (0.1792 ns, behind a gate
+copy): row T2 of the design review, an SRAM pin tapped apart from its
+channel registers. The next hold endpoints at FF are the same bank's other
+data inputs (+6.7, +7.1 ps).
+
+Own checks
+----------
+
+All on ``7_final.odb``, in the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan
+     - PASS: 13 core chains of 1,193 or 1,194 flops, 3 ring chains of 752
+       or 753, 17,778 of 17,778 flops in chains
+   * - conformance
+     - PASS with open rows: 0 shapes on 1,887 reserved tracks, 25,347 of
+       25,347 padded; trunk 98.03% of 16,151.2 um on M6/M7 (318.3 um off);
+       leaf 10.0 um above M5
+   * - SLVT
+     - PASS: 5.43% of 891,153 instances (9.63% of logic cells)
+   * - clock slew
+     - every clock-network pin within 60 ps at every corner and mode: worst
+       43.0 ps at SS, 33.8 at TT, 30.2 at FF, 0 of 23,260 over. The check
+       exited with a miss, since ``clock_path_limit`` still stood in
+       signoff/pending with nothing failing under it. The row was removed
+       (5a796ff), and the check run again at that commit on the same
+       database passed
+   * - clock skew
+     - PASS: core clock 52.7 ps at SS and 38.9 ps at FF, ring clock 52.4
+       and 37.1 ps, both modes, against 90 ps
+   * - scan shift
+     - PASS: 16 chains, 17,778 flops, every bit as expected on the
+       restitched chains
+   * - reset-X
+     - PASS on the RTL and on the synthesized netlist
+
+The leaf wiring above M5, read per net with the conformance check's shape
+reader in a diagnostic session, is all M6, in hops of 0.5 to 4.4 um on
+five leaf nets (4.35 um on ``clknet_1_1__leaf_u_tx/u_txq/g_row[6].row_clk``).
+
+The views passed (pin order, abstract tracks, constraints read back in all
+six mode and corner views, Liberty read-back). The routed picture failed
+for want of xvfb and was drawn after it was installed (``make route-image``,
+same database): ``runs/full5_c16_route.png``.
+
+So ``make signoff`` itself exited non-zero, on the slew check's pending
+row and the picture, while every check it runs met its target.
+
+Run time
+--------
+
+Stage by stage: 3 h 13 min to the GDS and 37 min for the sign-off line,
+3 h 50 min in all. The wall time from the first start at 10:52 to 15:28
+was 4 h 36 min, which includes the tree stage stopped after 16 minutes for
+the restitch, the two ECO attempts that stopped (3 and 10 minutes) and the
+waits between them. No single ``make signoff`` of one commit ran from an
+empty folder to the verdict.

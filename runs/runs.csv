@@ -28,3 +28,8 @@ full3_c16,ade1057 (flow 01c0338),ECO in rounds,0.0019,0.0,0.0038,,0,26454
 full4_c16,ade1057 (flow c569363),tree,-0.0039,-0.0047,-0.0053,,,26807
 full4_c16,ade1057 (flow c569363),global route,0.0003,0.0,0.0016,0,,26835
 full3b_c16,ade1057 (flow 7cfbdc2),ECO in rounds on full3_c16's route,0.0019,0.0,0.0038,,0,26454
+full5_c16,ade1057 (flow b301cfc),tree,-0.0043,-0.0054,0.0118,,,
+full5_c16,ade1057 (flow b301cfc),global route,-0.0125,-0.0125,0.0112,0,,
+full5_c16,ade1057 (flow b301cfc),detailed route,0.0096,0.0,-0.0007,,0,
+full5_c16,ade1057 (flow 34521b7),ECO,0.0096,0.0,0.0070,,0,
+full5_c16,ade1057 (flow 34521b7),sign-off (SIGNOFF PASS),0.003703,0.0,0.005913,,0,
