@@ -235,9 +235,11 @@ of counted cells, and with four signal pins they need no padding.
        from the mean whatever the distribution. The own clock-skew check
        reports the worst distance from the mean per corner and mode, and
        the specification states which ports' registers the check takes.
-     - not covered yet. No run of this plan has been through sign-off's
-       port check, and the own clock-skew check does not report distance
-       from the mean
+     - Not fixed: the port registers have no group of their own. Sign-off's
+       port check on ``full5_c16``'s final database reads 28.2 ps at SS
+       against 45.2 ps (612 port registers, worst
+       ``u_tx/u_builder/hold_base[7]``), 24.0 at TT and 22.1 at FF. The own
+       clock-skew check does not report distance from the mean
    * - T2
      - Each SRAM clock pin joins beside the nearest leaf buffer of ungated
        registers and adds one buffer per 40 um of the way, while the
@@ -410,8 +412,12 @@ of counted cells, and with four signal pins they need no padding.
      - ``tree3_c16`` (12, 6 and 5 clock-network pins over at SS, TT and
        FF), ``tree6_c16`` (8 at SS on ``clknet_leaf_55_clk``, up to 62.5
        ps) and ``tree7_c16`` (tighter gate clusters moved the miss to a row
-       register, 67.6 ps at SS). No tree of this plan has been routed in
-       detail
+       register, 67.6 ps at SS). Since 7ee18ba every tree buffer that
+       drives a gate is a BUFx12f (82 in ``full5_c16``): the gate leaf
+       read 47.0 ps at SS on global routes, and on the final database the
+       worst clock-network pin is 43.0 ps at SS, 33.8 at TT and 30.2 at FF
+       in both modes, none over. The 58.5 ps build target and the measured
+       ratios are not made
    * - T9
      - The RTL elaborates to 252 ``frm_clock_gate`` instances and the
        netlist after the copies holds 625 ICG cells, each with its own
@@ -428,8 +434,9 @@ of counted cells, and with four signal pins they need no padding.
      - Sign-off's equiv, structure and crossings groups pass on the tree
        database of ``full4_c16`` (625 gates), with the final stage's net
        renaming applied and the copies under their ``u_icg_clone_N``
-       names. The RTL comparison (rtl group) and the gate-level bench on
-       such a netlist have not run yet
+       names. In ``full5_c16`` the rtl group (17,784 of 17,787 registers
+       proved, 3 on random cycles) and the gate-level bench (24 of 24 runs)
+       passed on the final netlist with the copies
    * - T10
      - The copies turn 252 gate nets into 625, and every net above the leaf
        buffers (cluster nets, gate outputs, repeaters every 40 um and BUFx2

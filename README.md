@@ -17,56 +17,52 @@ The picture is the routed design of run `full5_c16` (supply nets hidden): the
 transmit banks along the north edge, the receive banks along the south edge,
 both rows against the east edge, and the lanes' logic along the west edge.
 
-**Status: not signed off.** The RTL is frozen at ade1057. The last verdict
-of the sign-off command is that of run `full3b_c16` (7cfbdc2, the ECO
-repeated on `full3_c16`'s routed database): SIGNOFF FAIL, with 27 groups
-passing and only the RTL comparison failing, on 36 registers of the
-receive time base and the store that sit behind registers with two names
-(`runs/full3b_c16.rst`). It is the miss that `full_c16` showed once, and
-again the group passed when run alone on the same database. The clocks group passes for the first time
-(register clock pins at most 47.4 ps at TT, port skew 40.5 ps at SS
-against 45.2 ps), and DRC and LVS are clean now that the ECO extracts in
-a session of its own. The own clock-skew check still fails that run's
-stock tree (159.5 ps at SS against 90 ps).
+**Status: SIGNOFF PASS in run `full5_c16`**, not yet released. The RTL is
+frozen at ade1057. In `full5_c16` (flow 34521b7, `runs/full5_c16.rst`)
+the sign-off command passed all 28 groups that apply: setup +3.7 ps at SS,
+hold +5.9 ps at FF, register clock pins at most 33.8 ps at TT, port skew
+28.2 ps against 45.2 ps, the RTL comparison proved, DRC and LVS clean. The
+own checks met their targets on the same database, among them the clock
+skew budget (52.7 ps at SS, 38.9 ps at FF against 90 ps) and the 60 ps
+clock-path limit at every pin (worst 43.0 ps at SS).
 
-The tree plan (clock gates copied beside their registers, latency balance,
-60 ps clock-path limit) and the fenced trunk pass are now in the flow. Run
-`full4_c16` took them through the tree and global route stages: core clock
-skew 48.8 ps at SS and 34.8 ps at FF on global routes, setup +0.3 ps at SS
-and hold +1.6 ps at FF, no overflow (`runs/full4_c16.rst`). Its detailed
-routing was under way when this was written. Open items stand in
-`signoff/pending` and below.
+That run was not one `make signoff` of one commit: it was started again
+from the tree stage for the scan restitch, and twice from the ECO stage for
+faults that the installed global router showed (see the record). Two of
+the specification's conformance figures are still open: trunk wiring
+98.03% on M6/M7 against all of it, and 10.0 um of leaf wiring above M5
+against none. So release 1.0 is not made.
 
 ## Targets and measured results
 
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack +6.3 ps at SS, +154.5 at TT, +228.7 at FF in func | `full3b_c16`, ade1057 (flow 7cfbdc2), make signoff |
-| hold | slack >= 0 | met: +3.8 ps at FF, +10.8 at TT, +21.9 at SS, in both modes | `full3b_c16`, make signoff |
-| register clock-pin slew at TT | <= 60 ps | met: worst 47.4 ps, 0 of 17,778 pins over | `full3b_c16`, make signoff |
-| port skew at port registers | as locked | core clock 40.5 ps at SS (at most 45.2 ps), passes at every corner in both modes | `full3b_c16`, make signoff |
-| clock skew per clock, mode and corner | 90 ps (specification) | 159.5 ps at SS, 110.6 ps at FF on the stock tree (open); 48.8 and 34.8 ps with the tree plan on global routes | `full3b_c16` own check; `full4_c16` at global route |
-| clock-path transition limit | 60 ps at every clock-network pin | 8 of 23,087 pins over at SS, none at TT or FF, on global routes (open) | `full4_c16` at global route |
-| ring clock | 20 ns | met in func | `full3b_c16` |
-| scan shift | 5 ns | met: setup +737.6 ps at SS, hold +3.8 ps at FF in shift | `full3b_c16`, make signoff |
-| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full3b_c16` |
-| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full3b_c16`; `tb/carrier_capacity.py` |
-| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full3b_c16`; `tb/carrier_capacity.py` |
-| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full3b_c16` |
-| bench, gate simulation, mutants, coverage | pass | pass: 16 of 16 bench items, 24 of 24 gate-level runs (synthesized and final netlists), mutants (96.7%, 85.0% in control) and coverage | `full3b_c16` |
-| equivalence, crossings, LVS, DRC | pass | pass (DRC on 113 of the die's 561 windows, as the command draws them) | `full3b_c16` |
-| RTL comparison | pass | fail: 36 of 17,769 registers (open; passed in `full2_c16`) | `full3b_c16` |
-| bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | `full3b_c16`; in CI through `make test` |
-| SLVT share | <= 28% of instances | 4.96% of 882,139 instances (8.81% of logic cells) | `full3b_c16`, own check |
-| static IR drop | <= 2% per rail | 0.96% on VDD (6.71 mV), 0.80% on VSS, workload at the 20 ns ring clock | `full3b_c16`, make signoff |
-| clock wiring above the last stage on M6/M7 | all | 94.90% of 17,274.1 um (open) | `full3b_c16`, own check |
-| leaf clock wiring outside M2 to M5 | 0 um | 41.4 um (open) | `full3b_c16`, own check |
-| block shapes on reserved M6/M7 tracks | 0 | 0 on 1,887 tracks | `full3b_c16`, own check |
-| padding on cells with five or more signal pins | every instance | 25,347 of 25,347 | `full3b_c16`, own check |
-| starting utilization | 48% | 47.69% (die 160.92 x 321.84 um, 51,790 um2; core 156.60 x 317.52 um) | `full3b_c16`, own check |
+| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack +3.7 ps at SS, +153.5 at TT, +229.0 at FF in func | `full5_c16`, ade1057 (flow 34521b7), make signoff |
+| hold | slack >= 0 | met: +5.9 ps at FF, +16.2 at TT, +24.4 at SS, in both modes | `full5_c16`, make signoff |
+| register clock-pin slew at TT | <= 60 ps | met: worst 33.8 ps, 0 of 17,778 pins over | `full5_c16`, make signoff |
+| port skew at port registers | as locked | core clock 28.2 ps at SS (at most 45.2 ps), passes at every corner in both modes | `full5_c16`, make signoff |
+| clock skew per clock, mode and corner | 90 ps (specification) | met: core clock 52.7 ps at SS and 38.9 ps at FF, ring clock 52.4 and 37.1 ps, both modes | `full5_c16`, own check |
+| clock-path transition limit | 60 ps at every clock-network pin | met: worst 43.0 ps at SS, 33.8 at TT, 30.2 at FF, 0 of 23,260 pins over, both modes | `full5_c16`, own check |
+| ring clock | 20 ns | met in func | `full5_c16` |
+| scan shift | 5 ns | met: setup +741.1 ps at SS, hold +5.9 ps at FF in shift | `full5_c16`, make signoff |
+| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full5_c16` |
+| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full5_c16`; `tb/carrier_capacity.py` |
+| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full5_c16`; `tb/carrier_capacity.py` |
+| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full5_c16` |
+| bench, gate simulation, mutants, coverage | pass | pass: 16 of 16 bench items, 24 of 24 gate-level runs (synthesized and final netlists), mutants (96.7%, 85.0% in control) and coverage | `full5_c16` |
+| equivalence, crossings, LVS, DRC | pass | pass (DRC on 113 of the die's 561 windows, as the command draws them) | `full5_c16` |
+| RTL comparison | pass | pass: 288 of 288 outputs, 17,784 of 17,787 registers proved, 3 on 20,000 random cycles | `full5_c16` |
+| bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | `full5_c16`; in CI through `make test` |
+| SLVT share | <= 28% of instances | 5.43% of 891,153 instances (9.63% of logic cells) | `full5_c16`, own check |
+| static IR drop | <= 2% per rail | 0.96% on VDD (6.71 mV), 0.80% on VSS, workload at the 20 ns ring clock | `full5_c16`, make signoff |
+| clock wiring above the last stage on M6/M7 | all | 98.03% of 16,151.2 um (open) | `full5_c16`, own check |
+| leaf clock wiring outside M2 to M5 | 0 um | 10.0 um, all M6 on five leaf nets (open) | `full5_c16`, own check |
+| block shapes on reserved M6/M7 tracks | 0 | 0 on 1,887 tracks | `full5_c16`, own check |
+| padding on cells with five or more signal pins | every instance | 25,347 of 25,347 | `full5_c16`, own check |
+| starting utilization | 48% | 47.69% (die 160.92 x 321.84 um, 51,790 um2; core 156.60 x 317.52 um) | `full5_c16`, own check |
 | planned size | 85,000 cells at synthesis (the requirements' first estimate was about 50,000) | 84,113 at synthesis, 86,159 after placement (ceiling 170,000) | `synth_first`, `place_c16` |
-| scan chains | 16: 13 core chains balanced to within one flop, 3 ring chains | 13 core chains of 1,193 or 1,194 flops, 3 ring chains of 752 or 753; all 17,778 flops shift in simulation | `full3b_c16`, own checks |
-| router DRC | 0 | 0 violations after detailed routing and after the ECO | `full3b_c16` |
+| scan chains | 16: 13 core chains balanced to within one flop, 3 ring chains | 13 core chains of 1,193 or 1,194 flops, 3 ring chains of 752 or 753, taken leaf by leaf; all 17,778 flops shift in simulation | `full5_c16`, own checks |
+| router DRC | 0 | 0 violations after detailed routing and after the ECO | `full5_c16` |
 
 The SRAM figures rest on the abstract, typical-only fakeram model and are
 estimates. The planned size was corrected from the requirements' estimate of
@@ -77,55 +73,33 @@ and 32 carriers, run `synth_first`).
 
 ## Open items
 
-- Clocks (sign-off, open in `full2_c16`): 31 register clock pins over
-  60 ps at TT. ASAP7 routes M2, M4 and M6 east to west, and an SRAM blocks
-  M1 to M4, so a leaf net kept to M2 to M5 cannot cross a bank and goes
-  round its end (`runs/full_c16.rst`, `runs/full2_c16.rst`). The global
-  route stage (af517f2) and the ECO stage now give registers across a bank,
-  or beyond 60 um, a leaf buffer of their own; in `full3_c16` no register
-  clock pin is over after detailed routing. Its sign-off verdict is not in.
-- Reserved tracks: the conformance check once took the layer after every
-  via to be the via's top layer. Wires that extraction has ordered into one
-  tree (as the ECO stage writes them) run down through vias too, so the
-  check read 4,652 M6 shapes of `full3_c16` as M7 ones on reserved tracks.
-  With each shape's layer read from the path iterator (342af2d) the count
-  is 0, and the ECO changed the wiring of 281 nets only, `clk` and
-  `ring_clk` not among them.
-- Clock skew (own check): the stock tree of `full3_c16` spread the core
-  clock over 159.6 ps at SS and 110.6 ps at FF on its routed extraction,
-  against the 90 ps budget. The tree plan gives 48.8 ps and 34.8 ps on the
-  global routes of `full4_c16` (ring clock 44.5 and 35.6 ps). It is not yet
-  measured after detailed routing. Its tree stage takes 67 minutes and puts
-  in 8,064 hold buffers, most of them on scan hops from gated registers to
-  free ones, since chains are stitched before the tree exists (row T4 of
-  the design review).
-- Clock-path transition limit (`clock_path_limit`): both modes' SDC now
-  hold every clock-network pin to 60 ps. On the global routes of
-  `full4_c16`, 8 of 23,087 pins are over at SS and none at TT or FF, all on
-  one gate-tree leaf (`clknet_leaf_55_clk`, worst 62.5 ps at
-  `u_rx/u_lookup/u_message_gate/u_icg_clone_5/CLK`). The stock tree of
-  `full3_c16` had 130 over at SS and 47 at TT after detailed routing.
-- Clock layers (`clock_trunk_layers`, `clock_leaf_layers`): in
-  `full3_c16` 880.4 um of 17,274.1 um of trunk wiring is off M6/M7
-  (94.90% on them) and 41.4 um of leaf wiring is above M5. The route stage
-  now routes the trunk first in a fenced pass of its own, which kept 99.41%
-  on M6/M7 in a window trial (`runs/trunk_layers.rst`); `full4_c16` is its
-  first run on the full die.
-- The ECO's detailed route is incremental (`runs/eco_route.rst`): in
-  `full3b_c16` it routed the round's 323 nets in 31 minutes with no
-  violation and no open net, and the whole stage took 48 minutes against
-  74 in `full3_c16`.
-- The RTL comparison failed in `full_c16` (once, then passed alone on the
-  same database), passed in `full2_c16`, and failed again in `full3b_c16`,
-  each time on the same 36 registers of the receive time base and the
-  store. Both failing runs shared the machine with other stages. The
-  registers behind them carry two names: equal low bits of the offset
-  held twice in the RTL and kept once by synthesis, and the store's port
-  enables, which are also the SRAM wrappers' enable inputs once the
-  hierarchy is flattened (`runs/full3b_c16.rst`). Run again alone on the
-  same database it passed, in 2,147 s against 6,537 s, so the sign-off
-  configuration now gives its tools three times the stock time-outs
-  (`patience = 3`). No loaded run has passed with it yet.
+- One `make signoff` of one commit from an empty build folder to the
+  verdict, within 5 hours, has not run yet. The stages of `full5_c16` add
+  up to 3 h 50 min with the sign-off line, on a machine with nothing else
+  running; earlier runs shared the machine and took up to 7.5 hours.
+- Clock layers (`clock_trunk_layers`, `clock_leaf_layers`): trunk wiring
+  98.03% of 16,151.2 um on M6/M7 in `full5_c16` (318.3 um off; 98.84%
+  after the fenced trunk pass, before the main route repaired the 176
+  trunk nets that the pass left in a violation), and 10.0 um of leaf
+  wiring on M6, in five hops of 0.5 to 4.4 um.
+- The installed global router routes only nets without a wire, and a
+  buffer inserted after `repair_timing` crashes its net callback unless it
+  has been called once in the session. The ECO now estimates its changed
+  nets from placement and routes them globally once they have lost their
+  wires (`runs/full5_c16.rst`). Its detailed route still walks the whole
+  die: 13 minutes for 8 nets in `full5_c16`.
+- Design review of the tree plan: rows T1 (port registers against their
+  mean; sign-off's port check reads 28.2 ps against 45.2 ps in `full5_c16`),
+  T2 (the worst hold endpoint is a TX bank input whose clock arrives 43 ps
+  after its launching register's), T3, T5, T6, T7, T10 and T11 have no fix
+  of their own yet; T4 is fixed in part by the scan restitch and T8 by the
+  gate-leaf buffers.
+- The RTL comparison failed in `full_c16` and in `full3b_c16`, both on a
+  loaded machine, each time on the same 36 registers of the receive time
+  base and the store, which sit behind registers that carry two names
+  (`runs/full3b_c16.rst`). It passed in `full2_c16`, alone on
+  `full3b_c16`'s database, and in `full5_c16` (1,398 s, with `patience = 3`
+  and the side parts of `make signoff` on three threads).
 - Four mutants survive the bench. Each changes nothing that a port can show:
   bit 3 of the receive FIFO drop sum (eight drops in one cycle cannot occur),
   two registers that load in a cycle in which nothing reads them
