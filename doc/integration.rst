@@ -9,13 +9,11 @@ timestamp. It runs on a 1.10592 GHz core clock, and a 50 MHz register ring
 configures it. Port behavior is given in the Balta-FRM interface and the
 design in the Balta-FRM specification.
 
-The block is not signed off. The measured figures below come from run
-``full2_c16``, the latest complete ``make signoff`` (clean clone of commit
-4e8d925, RTL ade1057), whose verdict is SIGNOFF OPEN with the clocks group
-open. Each table names its run. Every ``full2_c16`` figure will be replaced
-by those of the next complete run. Run ``full3_c16``, which carries the
-clock leaf split, was still in its ECO stage when these notes were written.
-Figures that rest on the SRAM models are marked as estimates.
+The block passed the sign-off command in run ``full5_c16`` (flow 34521b7,
+RTL ade1057), and release 1.0 is not made yet (see Open items). Each table
+names its run: the clock figures are ``full5_c16``'s, and the other tables
+still carry those of ``full2_c16`` (clean clone of 4e8d925, RTL ade1057),
+which the release run's figures will replace. Figures that rest on the SRAM models are marked as estimates.
 
 Outline and pins
 ----------------
@@ -102,38 +100,40 @@ balanced to that arrival.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run ``full2_c16``)
+   * - figure (run ``full5_c16``, sign-off)
      - SS
      - TT
      - FF
    * - ``clk`` mean arrival at the port registers
-     - 345.6 ps
-     - 259.6 ps
-     - 211.8 ps
+     - 335.0 ps
+     - 250.3 ps
+     - 202.9 ps
    * - ``clk`` port skew (612 port registers)
-     - 41.2 ps
-     - 33.9 ps
-     - 29.6 ps
+     - 28.2 ps
+     - 24.0 ps
+     - 22.1 ps
    * - ``ring_clk`` mean arrival at the port registers
-     - 252.7 ps
-     - 193.9 ps
-     - 161.1 ps
+     - 327.2 ps
+     - 244.3 ps
+     - 198.6 ps
    * - ``ring_clk`` port skew (14 port registers)
-     - 30.8 ps
-     - 24.1 ps
-     - 20.7 ps
+     - 40.0 ps
+     - 33.1 ps
+     - 28.7 ps
 
-The sign-off command reports a core clock skew of 123.3 ps at SS. At TT, 31
-of the 17,778 register clock pins are over the 60 ps slew limit (worst
-147.9 ps), which keeps the block from signing off (see Open items).
+The sign-off command reports a core clock skew of 53.8 ps and a latency of
+335.0 ps at SS. At TT no register clock pin is over the 60 ps slew limit
+(worst 33.8 ps of 17,778).
 
 The own clock-skew check measures the insertion delay and the spread of
-arrivals over every register and SRAM clock pin. On run ``full3_c16``'s
-final database the core clock arrives between 302.5 and 462.0 ps at SS
-(159.6 ps of skew) and between 187.2 and 297.8 ps at FF (110.6 ps), and the
-ring clock between 237.3 and 303.5 ps at SS (66.2 ps) and 152.6 and
-193.3 ps at FF (40.7 ps), in both modes. The specification's budget is
-90 ps, so the core clock misses it.
+arrivals over every register and SRAM clock pin. On run ``full5_c16``'s
+final database the core clock arrives between 337.3 and 390.0 ps at SS
+(52.7 ps of skew) and between 201.8 and 240.7 ps at FF (38.9 ps), and the
+ring clock between 338.4 and 390.8 ps at SS (52.4 ps) and 204.6 and
+241.7 ps at FF (37.1 ps), in both modes, within the specification's 90 ps
+budget. The SRAM clock pins arrive between 353.0 and 373.3 ps at SS and
+218.3 and 226.8 ps at FF. Every clock-network pin is within the 60 ps
+clock-path limit at every corner (worst 43.0 ps at SS).
 
 Resets
 ------
@@ -495,48 +495,35 @@ Four checks run on the views:
 Every view is built by the Makefile from a clean checkout, and ``make
 signoff`` rebuilds them beside the sign-off command. Timing and power
 through the SRAMs rest on the kit's abstract macro models and are
-estimates. The block is not signed off.
+estimates. The block is not released.
 
 Open items
 ----------
 
-The block is not signed off. These items stand in ``signoff/pending`` or
-among the README's open items, each with the run that measured it. The two
-clock-layer items are also in the Balta-FRM rule conformance.
+The block passed the sign-off command in run ``full5_c16`` and is not yet
+released. These items stand in ``signoff/pending`` or among the README's
+open items, each with the run that measured it. The two clock-layer items
+are also in the Balta-FRM rule conformance.
 
-- Clock skew (own check, 90 ps per clock, mode and corner): the stock tree
-  of ``full3b_c16`` spreads the core clock over 159.5 ps at SS and 110.6 ps
-  at FF. The flow's tree now copies each clock gate beside its registers
-  and balances gated against free subtrees, which gives 48.8 and 34.8 ps on
-  the global routes of ``full4_c16``. No routed run of that tree has been
-  through sign-off yet.
-- Clock-path transition limit (``clock_path_limit``): both modes' SDC now
-  hold every clock-network pin to 60 ps. On the global routes of
-  ``full4_c16`` 8 of 23,087 pins are over at SS and none at TT or FF, all
-  on one leaf of the gate tree. The stock tree of ``full3_c16`` had 130 over
-  at SS and 47 at TT after detailed routing.
 - Clock wiring above the last buffer level off M6/M7
-  (``clock_trunk_layers``): 880.4 of 17,274.1 um (94.90% on M6/M7) in
-  ``full3b_c16``, where the detailed router leaves the trunk's guides near
-  pins and beside supply via stacks. The route stage now routes the trunk
-  first in a fenced pass of its own, whose first full-die run is
-  ``full4_c16``.
-- Leaf clock wiring above M5 (``clock_leaf_layers``): 41.4 um on 1,918 leaf
-  nets in ``full3b_c16``, 36.4 um of it on one fourth-level net of the
-  register tree that also clocks a register beside banks that block M1 to
-  M4.
-- The RTL comparison (sign-off rtl group) failed in ``full_c16`` and in
-  ``full3b_c16`` on the same 36 receive registers, each time on a loaded
-  machine, and passed when run again alone on the same databases and in
-  ``full2_c16``. The sign-off configuration now gives its tools three times
-  the stock time-outs.
+  (``clock_trunk_layers``): 318.3 of 16,151.2 um (98.03% on M6/M7) in
+  ``full5_c16``. The route stage routes the trunk first in a fenced pass of
+  its own (98.84% after it); the main route then repairs the trunk nets
+  that the pass left in a violation.
+- Leaf clock wiring above M5 (``clock_leaf_layers``): 10.0 um on 2,217
+  leaf nets in ``full5_c16``, all of it M6 in five hops of 0.5 to 4.4 um.
+- ``full5_c16`` was started again from the tree stage and twice from the
+  ECO stage, so no single ``make signoff`` of one commit has yet run from
+  an empty folder to the verdict.
+- The worst hold endpoint at FF (+5.9 ps) is a TX bank data input, whose
+  clock pin arrives 43.3 ps after the launching register's.
 - Four mutants survive the testbench. None changes anything that a port can
   show.
 
-These were not checked, or only in part, in ``full2_c16``:
+These were not checked, or only in part, in ``full5_c16``:
 
 - The kit has no antenna rules, so the antenna checks judge nothing.
-- The DRC deck ran on 113 of the die's 561 windows, and 73,677 markers in 13
+- The DRC deck ran on 113 of the die's 561 windows, and 74,358 markers in 13
   rules that stock blocks break too were not judged.
 - The RTL comparison is not a full proof: 3 of 54,733 compare points rest on
   20,000 random cycles.
