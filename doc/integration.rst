@@ -260,9 +260,9 @@ timed with a ``BUFx2_ASAP7_75t_L`` and 4 fF, and both resets are held high,
 so the tester must keep them inactive while it shifts. Every output is driven
 by a register, and every port has a buffer of its own.
 
-With these budgets run ``full2_c16`` signed off setup at +6.9 ps (SS) and hold
-at +4.0 ps (FF) in the functional mode, and setup at +739.5 ps (SS) in
-shift. Paths into and out of the SRAMs are part of these figures, so they
+With these budgets run ``full5_c16`` passed sign-off with setup at +3.7 ps
+(SS) and hold at +5.9 ps (FF) in the functional mode, and setup at
++741.1 ps (SS) in shift. Paths into and out of the SRAMs are part of these figures, so they
 are estimates (see SRAM estimates).
 
 Power
@@ -276,18 +276,18 @@ at its 20 ns period.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run ``full2_c16``, TT)
+   * - figure (run ``full5_c16``, TT)
      - value
    * - total power (estimate)
-     - 63.1 mW
+     - 64.5 mW
    * - SRAM macros (estimate)
      - 49.0 mW
    * - clock network
-     - 5.2 mW
+     - 6.6 mW
    * - registers
      - 4.1 mW
    * - combinational logic
-     - 4.9 mW
+     - 4.8 mW
    * - static IR drop, VDD (estimate)
      - 0.958% (6.71 mV), worst at receive bank 1
    * - static IR drop, VSS (estimate)
@@ -345,7 +345,7 @@ than 1,194. Chains 13 to 15 hold the 2,258 ring flops. A full load takes
 .. list-table::
    :header-rows: 1
 
-   * - chains (run ``full2_c16``)
+   * - chains (run ``full5_c16``)
      - clock
      - flops per chain
    * - 0 to 12
@@ -355,8 +355,10 @@ than 1,194. Chains 13 to 15 hold the 2,258 ring flops. A full load takes
      - ``ring_clk``
      - 752 or 753
 
-The scan shift simulation of run ``full2_c16`` shifted a pattern through all
-16 chains of the final netlist, 17,778 flops in all.
+The scan shift simulation of run ``full5_c16`` shifted a pattern through all
+16 chains of the final netlist, 17,778 flops in all. Within each chain the
+flops of one clock leaf follow each other, so a chain's order is not its
+placement order.
 
 - Shift runs with ``scan_en`` = 1 and ``scan_mode`` = 1, both resets high and
   both clocks at 200 MHz. The clock gates open on ``scan_en``.
