@@ -11,9 +11,10 @@ design in the Balta-FRM specification.
 
 The block passed the sign-off command in run ``full5_c16`` (flow 34521b7,
 RTL ade1057), and release 1.0 is not made yet (see Open items). Each table
-names its run: the clock figures are ``full5_c16``'s, and the other tables
-still carry those of ``full2_c16`` (clean clone of 4e8d925, RTL ade1057),
-which the release run's figures will replace. Figures that rest on the SRAM models are marked as estimates.
+names its run. The figures are ``full5_c16``'s, except the pin positions,
+read from the final DEF of ``full2_c16`` (in ``full5_c16`` the floorplan
+check found them on the same sides and in the same order), and the release
+run's figures will replace them. Figures that rest on the SRAM models are marked as estimates.
 
 Outline and pins
 ----------------
@@ -328,7 +329,7 @@ across the whole block for the chip's own routing. With the kit's 64 nm
 pitch on both layers that is one reserved track every 256 nm, horizontal on
 M6 at y = 0.016 + 0.256 k um and vertical on M7 at x = 0.016 + 0.256 k um
 from the die origin: 1,258 on M6 and 629 on M7. The block places no shape on
-them (run ``full2_c16``, Balta-FRM rule conformance), and the abstract leaves
+them (run ``full5_c16``, Balta-FRM rule conformance), and the abstract leaves
 them open. Note that nets routed there run beside the block's M6 and M7
 wiring, clock trunks included, and that coupling is not in the block's
 timing models.
