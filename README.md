@@ -24,7 +24,10 @@ hold +5.9 ps at FF, register clock pins at most 33.8 ps at TT, port skew
 28.2 ps against 45.2 ps, the RTL comparison proved, DRC and LVS clean. The
 own checks met their targets on the same database, among them the clock
 skew budget (52.7 ps at SS, 38.9 ps at FF against 90 ps) and the 60 ps
-clock-path limit at every pin (worst 43.0 ps at SS).
+clock-path limit at every pin (worst 43.0 ps at SS). In the run the slew
+check still exited with a miss, because `clock_path_limit` stood in
+`signoff/pending` with nothing failing under it; with the row removed
+(5a796ff) the check passed on the same database.
 
 That run was not one `make signoff` of one commit: it was started again
 from the tree stage for the scan restitch, and twice from the ECO stage for
