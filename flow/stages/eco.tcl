@@ -220,6 +220,10 @@ proc eco_round {round hold_margin} {
   destroy_wires [dict values $nets]
   utl::report "figure eco round${round}_changed_cells [llength $changed]"
   utl::report "figure eco round${round}_rerouted_nets [dict size $nets]"
+  # The changed nets have no wire now, so the global router routes them and
+  # only them. A net that the round made has no guide before this call, so
+  # the count below finds one that the router left out; an older net keeps
+  # its guides from the global route stage and is not caught here.
   pin_access
   global_route -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco_$round.rpt
   set unrouted 0
