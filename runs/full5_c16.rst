@@ -240,13 +240,36 @@ too. It starts after the sample port's 362 ps input budget and carries two
 hold buffers, one on the input (77.1 ps at SS on global routes) and one at
 the D pin, which short paths into the same register also use.
 
+From the sign-off command's setup report (func, SS, ns)::
+
+                    0.0005    0.3634 ^ u_config/active[205]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                              0.3620    0.7254 v input external delay
+     1    0.5643    0.0258    0.0752    0.8241 v hold21549/Y (HB4xp67_ASAP7_75t_L)
+     ...
+     1    0.6234    0.0266    0.0780    1.1920 v hold21323/Y (HB4xp67_ASAP7_75t_L)
+                    0.0266    0.0000    1.1921 v u_tx/u_builder/hold_base[9]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                    0.0251    0.0005    1.2407 ^ u_tx/u_builder/hold_base[9]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                        0.0037   slack (MET)
+
+The input delay counts from a port register's clock at 363.4 ps, and the
+capturing register's clock arrives at 336.7 ps, so the path also loses
+26.7 ps of clock; the two hold buffers take 153.2 ps.
+
 Hold at FF, +5.9 ps in both modes: ``u_tx/u_builder/write_payload[116]``
 to TX bank 1's ``wd_in[116]``. The bank's 50 ps input hold binds, and its
 clock pin (0.2225 ns, through a two-buffer chain from the register tree)
 arrives 43.3 ps after the launching register's (0.1792 ns, behind a gate
 copy): row T2 of the design review, an SRAM pin tapped apart from its
 channel registers. The next hold endpoints at FF are the same bank's other
-data inputs (+6.7, +7.1 ps).
+data inputs (+6.7, +7.1 ps). From the hold report (func, FF, ns)::
+
+                    0.0069    0.0004    0.1792 ^ u_tx/u_builder/write_payload[116]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                    0.0202    0.0036    0.2848 v u_tx/u_txq/g_bank[1].u_bank/u_macro/wd_in[116] (fakeram_256x128)
+                    0.0147    0.0020    0.2225 ^ u_tx/u_txq/g_bank[1].u_bank/u_macro/clk (fakeram_256x128)
+                              0.0500    0.2789   library hold time
+                                        0.0059   slack (MET)
+
+The shift mode's hold report gives the same path at +5.9 ps.
 
 Own checks
 ----------
