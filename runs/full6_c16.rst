@@ -26,3 +26,8 @@ memory apart) and every ``figure`` line are the same, and the DEF written
 from each database and every net's guides, compared in a separate session,
 are identical. So the stages that ``full5_c16`` ran again at later commits
 gave what this clean run gives, up to global routing.
+
+The route stage's trunk pass gave the same 3,039 violations after its
+iteration 0 as in ``full5_c16`` (1,999 nets, 40,909 fence obstructions).
+The run was in the trunk pass's iteration 1 at 16:16, when this record was
+last written, and its later stages, sign-off included, had not run.
