@@ -1,6 +1,5 @@
 source flow/scripts/corners.tcl
 source flow/scripts/stage_figures.tcl
-source flow/scripts/repair.tcl
 source flow/scripts/mend_hold.tcl
 read_db $build_dir/6_route.odb
 set ::clock_tree_built 1
