@@ -278,8 +278,37 @@ for {set round 1} {$round <= 3} {incr round} {
 utl::report "figure eco rounds $rounds"
 utl::report "figure eco drc_violations [drt::detailed_route_num_drvs]"
 
-write_db $build_dir/6_eco.odb
+# LEAF MEND
+# Leaves with wiring outside M2 to M5 are routed again alone, held to those
+# layers, in a session of their own (flow/scripts/leaf_mend_session.tcl),
+# since the router keeps the design and layers of its first call in a
+# session. Should the mend fail, the leaves keep their wires, and the
+# conformance check reports them. Otherwise the mended design is extracted,
+# and its wires give the stage's figures; its cells and nets are this
+# session's.
+write_db $build_dir/6_eco_unmended.odb
+set ::env(LEAF_DB) $build_dir/6_eco_unmended.odb
+set ::env(LEAF_OUT) $build_dir/6_eco_mended.odb
+set ::env(PLATFORM_DIR) $platform_dir
+file delete $build_dir/6_eco_mended.odb
+if {[catch {exec openroad -no_init -no_splash -exit -threads $::route_threads -log $build_dir/logs/leaf_mend.log \
+      flow/scripts/leaf_mend_session.tcl >@ stdout 2>@ stderr} message] || ![file exists $build_dir/6_eco_mended.odb]} {
+  utl::warn FLW 262 "The leaf mend failed, so the leaves keep their wires: $message"
+  utl::report "figure eco leaf_mend_applied 0"
+  file rename -force $build_dir/6_eco_unmended.odb $build_dir/6_eco.odb
+  file copy -force $spef $build_dir/6_eco.spef
+} else {
+  utl::report "figure eco leaf_mend_applied 1"
+  file delete $build_dir/6_eco_unmended.odb
+  file rename -force $build_dir/6_eco_mended.odb $build_dir/6_eco.odb
+  set ::env(EXTRACT_DB) $build_dir/6_eco.odb
+  set ::env(EXTRACT_SPEF) $build_dir/6_eco.spef
+  exec openroad -no_init -no_splash -exit -threads $::flow_threads \
+    -log $build_dir/6_eco_extract.log flow/scripts/extract_session.tcl >@ stdout 2>@ stderr
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/6_eco.spef
+  }
+}
 
 # REPORTS
-file copy -force $spef $build_dir/6_eco.spef
 report_stage_figures eco
