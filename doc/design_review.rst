@@ -279,8 +279,14 @@ of counted cells, and with four signal pins they need no padding.
        of register clock pins without a clock is reported in each mode and
        must be zero, and the own clock-slew check reads ``shift`` the way
        the skew check does.
-     - not covered yet. Sign-off timing in ``shift`` has not been run on a
-       tree of this plan
+     - Sign-off's timing group ran in ``shift`` on ``full5_c16``'s final
+       database, a tree of this plan, and passed (setup +741.1 ps at SS,
+       hold +5.9 ps at FF). The command's help on closing (ASAP7 part) says that it times the
+       registers behind a gate whose enable or test enable is held at 1.
+       The own clock-slew check reads 23,260 clock-network pins in
+       ``shift`` as in ``func``, and the skew check lifts the case analysis
+       on ``scan_en``. No check reports the number of register clock pins
+       without a clock in each mode
    * - T4
      - Chains are stitched by location and gate groups are cut by location
        at 64 registers, so a core chain of 1,194 flops changes gate group
@@ -457,9 +463,15 @@ of counted cells, and with four signal pins they need no padding.
        tree with the copies. It states how the clock-layer conformance
        figure counts the pin access of trunk nets on M2 to M5.
      - ``tree2_c16``, ``tree3_c16`` and ``tree6_c16`` show no overflow at
-       global route (28, 18 and 13 extra iterations). Double spacing
-       against the grid pads and the conformance figure need detailed
-       routing, so they are not covered yet
+       global route (28, 18 and 13 extra iterations). On the detailed
+       routes of ``full5_c16`` the trunk is 98.03% on M6/M7
+       (runs/trunk_loss.rst): the trunk pass left 87 trunk nets in
+       violations, almost all against the grid's VDD or VSS shapes on M5
+       and M6, and the main route's repair of them took 130.3 um off
+       M6/M7; 175.4 um more are pass wires through the openings of
+       neighbouring trunk cells' pins, on nets such as balance chains
+       whose pins stand within 5 um. The plan still gives no trunk wire
+       demand against the free double-spaced capacity
    * - T11
      - Twin buffers for ungated leaves that cross a bank or reach beyond 60
        um are added at the start of global routing, after the balance has
