@@ -14,4 +14,4 @@ balta_frm,power_mw,64.5238
 balta_frm,setup_slack_ns,0.003703
 balta_frm,synth_cells,84380
 balta_frm,timed_endpoints,75157
-balta_frm,wire_length_um,640876
+balta_frm,wire_length_um,640880
