@@ -33,3 +33,7 @@ full5_c16,ade1057 (flow b301cfc),global route,-0.0125,-0.0125,0.0112,0,,
 full5_c16,ade1057 (flow b301cfc),detailed route,0.0096,0.0,-0.0007,,0,
 full5_c16,ade1057 (flow 34521b7),ECO,0.0096,0.0,0.0070,,0,
 full5_c16,ade1057 (flow 34521b7),sign-off (SIGNOFF PASS),0.003703,0.0,0.005913,,0,
+full8_c16,ade1057 (flow a6f73d3),global route,-0.0125,-0.0125,0.0112,0,,
+full8_c16,ade1057 (flow a6f73d3),detailed route,0.0096,0.0,-0.0007,,0,
+full8_c16,ade1057 (flow a6f73d3),ECO and leaf mend,0.0096,0.0,0.0070,,0,
+full8_c16,ade1057 (flow a6f73d3),sign-off (SIGNOFF PASS),0.003703,0.0,0.005913,,0,

@@ -277,12 +277,15 @@ def document(result, misses, reasons, tool_messages, run, commit):
 
     verdict = f"The check's verdict is {result['verdict']}."
     if unmet and all(miss_of(misses, name)["key"] for name in unmet):
+        one = len(unmet) == 1
         verdict += (
-            f" {COUNT_WORDS[len(unmet)]} of the four figures miss their limits. The check passes only "
-            "because each of these misses stands as an open item in ``signoff/pending``, which it "
-            "reports as open instead of failing. The rules are not met until those items close.")
+            f" {COUNT_WORDS[len(unmet)]} of the four figures {'misses its limit' if one else 'miss their limits'}."
+            f" The check passes only because {'this miss stands' if one else 'each of these misses stands'}"
+            " as an open item in ``signoff/pending``, which it reports as open instead of failing."
+            f" The rules are not met until {'that item closes' if one else 'those items close'}.")
     elif unmet:
-        verdict += f" {COUNT_WORDS[len(unmet)]} of the four figures miss their limits."
+        verdict += (f" {COUNT_WORDS[len(unmet)]} of the four figures"
+                    f" {'misses its limit' if len(unmet) == 1 else 'miss their limits'}.")
     else:
         verdict += " Every figure meets its limit."
     for miss in misses:
