@@ -168,9 +168,31 @@ It is bound by the SRAM's 50 ps input hold, with the bank's clock after the
 launching register's (design review row T2). The margin left is 3.7 ps of
 setup and 5.9 ps of hold.
 
+Step from the flow's extraction to sign-off
+-------------------------------------------
+
+The ECO's last round read setup +9.6 ps at SS and hold +7.0 ps at FF, the
+final stage +8.1 and +5.9 ps, and sign-off +3.7 and +5.9 ps. The setup
+figure is the same path in all three (``txs_carrier[3]`` to
+``u_tx/u_builder/hold_base[9]``). Its data path is 466.7 ps in the ECO's
+report and in sign-off's, and the required time is 1,195.8 ps in both;
+the whole step is the start of the input budget, which the ECO's session
+counts from 357.5 ps and the final stage's from 358.9 ps, and sign-off
+from its reference register ``u_config/active[205]`` at 363.4 ps. So on
+this path the flow reads setup 5.9 ps (ECO) and 4.4 ps (final stage) better
+than sign-off, and hold at FF 1.1 ps better (ECO) or equal (final stage).
+The ECO stops at 0 ps of setup and 1 ps of hold on its own extraction,
+which this step does not cover: the run passed because the worst path had
+9.6 ps there. Why the flow's session resolves the budget's start 5.9 ps
+earlier was not traced; it loads SS and FF together, where sign-off times
+one corner at a time.
+
 Open after this run
 -------------------
 
+- The ECO's setup and hold floors (0 and 1 ps on the flow's extraction) do
+  not cover the measured step to sign-off (5.9 ps of setup on the worst
+  path, from the budget's start; 1.1 ps of hold).
 - ``clock_trunk_layers``: 98.03% on M6/M7, 318.3 um off, the same as
   ``full5_c16``; what limits it is in ``runs/trunk_loss.rst``.
 - The ECO's router passes walk the whole die (9 min 17 s for 8 nets, 9 min
