@@ -9,12 +9,17 @@ timestamp. It runs on a 1.10592 GHz core clock, and a 50 MHz register ring
 configures it. Port behavior is given in the Balta-FRM interface and the
 design in the Balta-FRM specification.
 
-The block passed the sign-off command in run ``full5_c16`` (flow 34521b7,
-RTL ade1057), and release 1.0 is not made yet (see Open items). Each table
-names its run. The figures are ``full5_c16``'s, except the pin positions,
-read from the final DEF of ``full2_c16`` (in ``full5_c16`` the floorplan
-check found them on the same sides and in the same order), and the release
-run's figures will replace them. Figures that rest on the SRAM models are marked as estimates.
+The block passed the sign-off command in run ``full8_c16``, one ``make
+signoff`` of commit a6f73d3 (RTL ade1057) from an empty build folder.
+The sign-off command's release run (``--release``) passed on that build
+at commit f11b452, which adds only records and documents to a6f73d3, but
+release 1.0 is not signed off while one requirement stays open: trunk
+clock wiring on M6/M7 is 98.03% against all of it (see Open items). Each
+table names its run. The figures are ``full8_c16``'s,
+pin positions included, except the ports without a constrained path in
+``shift`` and the Liberty models' margins against sign-off, which come
+from run ``full2`` and its record. Figures that rest on the SRAM models are
+marked as estimates.
 
 Outline and pins
 ----------------
@@ -63,7 +68,7 @@ Within a bus the most significant bit comes first, and each lane gives its
 order is written once in ``flow/pins/west_order.txt`` (and the north order in
 ``flow/pins/north_order.txt``), and both the pin placement and the abstract
 read it. Every pin is 0.024 um wide and reaches 0.24 um into the block. The
-positions above were read from the final DEF of run ``full2_c16``.
+positions above were read from the final DEF of run ``full8_c16``.
 
 Clocks
 ------
@@ -101,7 +106,7 @@ balanced to that arrival.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run ``full5_c16``, sign-off)
+   * - figure (run ``full8_c16``, sign-off)
      - SS
      - TT
      - FF
@@ -127,7 +132,7 @@ The sign-off command reports a core clock skew of 53.8 ps and a latency of
 (worst 33.8 ps of 17,778).
 
 The own clock-skew check measures the insertion delay and the spread of
-arrivals over every register and SRAM clock pin. On run ``full5_c16``'s
+arrivals over every register and SRAM clock pin. On run ``full8_c16``'s
 final database the core clock arrives between 337.3 and 390.0 ps at SS
 (52.7 ps of skew) and between 201.8 and 240.7 ps at FF (38.9 ps), and the
 ring clock between 338.4 and 390.8 ps at SS (52.4 ps) and 204.6 and
@@ -261,7 +266,7 @@ timed with a ``BUFx2_ASAP7_75t_L`` and 4 fF, and both resets are held high,
 so the tester must keep them inactive while it shifts. Every output is driven
 by a register, and every port has a buffer of its own.
 
-With these budgets run ``full5_c16`` passed sign-off with setup at +3.7 ps
+With these budgets run ``full8_c16`` passed sign-off with setup at +3.7 ps
 (SS) and hold at +5.9 ps (FF) in the functional mode, and setup at
 +741.1 ps (SS) in shift. Paths into and out of the SRAMs are part of these figures, so they
 are estimates (see SRAM estimates).
@@ -277,7 +282,7 @@ at its 20 ns period.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run ``full5_c16``, TT)
+   * - figure (run ``full8_c16``, TT)
      - value
    * - total power (estimate)
      - 64.5 mW
@@ -329,7 +334,7 @@ across the whole block for the chip's own routing. With the kit's 64 nm
 pitch on both layers that is one reserved track every 256 nm, horizontal on
 M6 at y = 0.016 + 0.256 k um and vertical on M7 at x = 0.016 + 0.256 k um
 from the die origin: 1,258 on M6 and 629 on M7. The block places no shape on
-them (run ``full5_c16``, Balta-FRM rule conformance), and the abstract leaves
+them (run ``full8_c16``, Balta-FRM rule conformance), and the abstract leaves
 them open. Note that nets routed there run beside the block's M6 and M7
 wiring, clock trunks included, and that coupling is not in the block's
 timing models.
@@ -346,7 +351,7 @@ than 1,194. Chains 13 to 15 hold the 2,258 ring flops. A full load takes
 .. list-table::
    :header-rows: 1
 
-   * - chains (run ``full5_c16``)
+   * - chains (run ``full8_c16``)
      - clock
      - flops per chain
    * - 0 to 12
@@ -356,7 +361,7 @@ than 1,194. Chains 13 to 15 hold the 2,258 ring flops. A full load takes
      - ``ring_clk``
      - 752 or 753
 
-The scan shift simulation of run ``full5_c16`` shifted a pattern through all
+The scan shift simulation of run ``full8_c16`` shifted a pattern through all
 16 chains of the final netlist, 17,778 flops in all. Within each chain the
 flops of one clock leaf follow each other, so a chain's order is not its
 placement order.
@@ -447,7 +452,9 @@ path instead. The port budgets count from the mean clock arrival at the
 registers (the Timing budgets section of the Balta-FRM specification), so
 an input delay that carries a budget is the budget plus that corner's mean
 arrival, and an output delay is the budget minus it. On the final database
-of run ``full2`` the views give these arrivals:
+of run ``full8_c16`` the views give these arrivals (the views'
+``balta_frm_CORNER_clock_arrival.txt``, measured without the clock ports'
+driving cell, as the models' arcs are):
 
 .. list-table::
    :header-rows: 1
@@ -457,13 +464,13 @@ of run ``full2`` the views give these arrivals:
      - TT
      - FF
    * - ``core_clk`` at ``clk``
-     - 328.4 ps
-     - 249.0 ps
-     - 204.7 ps
+     - 328.5 ps
+     - 246.0 ps
+     - 199.7 ps
    * - ``ring_clk`` at ``ring_clk``
-     - 238.2 ps
-     - 185.2 ps
-     - 155.2 ps
+     - 319.1 ps
+     - 239.0 ps
+     - 194.8 ps
 
 The arcs hold nominal delays. ``write_timing_model`` leaves out the 5% OCV
 derate, and each arc has one table, from the late analysis, which also
@@ -498,35 +505,31 @@ Four checks run on the views:
 Every view is built by the Makefile from a clean checkout, and ``make
 signoff`` rebuilds them beside the sign-off command. Timing and power
 through the SRAMs rest on the kit's abstract macro models and are
-estimates. The block is not released.
+estimates.
 
 Open items
 ----------
 
-The block passed the sign-off command in run ``full5_c16`` and is not yet
-released. These items stand in ``signoff/pending`` or among the README's
-open items, each with the run that measured it. The two clock-layer items
-are also in the Balta-FRM rule conformance.
+These items stand in ``signoff/pending`` or among the README's open items,
+each with the run that measured it. The clock-layer item is also in the
+Balta-FRM rule conformance.
 
 - Clock wiring above the last buffer level off M6/M7
   (``clock_trunk_layers``): 318.3 of 16,151.2 um (98.03% on M6/M7) in
-  ``full5_c16``. The route stage routes the trunk first in a fenced pass of
-  its own (98.84% after it); the main route then repairs the trunk nets
-  that the pass left in a violation.
-- Leaf clock wiring above M5 (``clock_leaf_layers``): 10.0 um on 2,217
-  leaf nets in ``full5_c16``, all of it M6 in five hops of 0.5 to 4.4 um.
-- ``full5_c16`` was started again from the tree stage and twice from the
-  ECO stage, so no single ``make signoff`` of one commit has yet run from
-  an empty folder to the verdict.
+  ``full8_c16``, after three attempts. The route stage routes the trunk
+  first in a fenced pass of its own (98.84% after it); what stays off runs
+  through the pass's openings round neighbouring trunk cells' pins, or came
+  in the main route's repair of trunk nets that the pass left in a
+  violation against the grid.
 - The worst hold endpoint at FF (+5.9 ps) is a TX bank data input, whose
   clock pin arrives 43.3 ps after the launching register's.
-- Four mutants survive the testbench. None changes anything that a port can
-  show.
+- Three mutants survive the testbench in ``full8_c16``. None changes
+  anything that a port can show.
 
-These were not checked, or only in part, in ``full5_c16``:
+These were not checked, or only in part, in ``full8_c16``:
 
 - The kit has no antenna rules, so the antenna checks judge nothing.
-- The DRC deck ran on 113 of the die's 561 windows, and 74,358 markers in 13
+- The DRC deck ran on 113 of the die's 561 windows, and 74,352 markers in 13
   rules that stock blocks break too were not judged.
 - The RTL comparison is not a full proof: 3 of 54,733 compare points rest on
   20,000 random cycles.

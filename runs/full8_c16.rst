@@ -187,6 +187,23 @@ which this step does not cover: the run passed because the worst path had
 earlier was not traced; it loads SS and FF together, where sign-off times
 one corner at a time.
 
+Release run
+-----------
+
+After ``runs/signoff.csv`` from this run was committed (f11b452), the clone
+was moved to f11b452, which adds only run records, documents and that file
+to a6f73d3, and ``signoff run signoff/balta_frm.toml --release --out
+build/signoff/release -j 8`` ran on the same build from 20:05:15 to
+20:46:37 (2,482 s), alone on the machine::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS balta_frm: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its ``report.json`` carries ``"release": true`` and the same figures as the
+run's own sign-off. The release bars do not judge the project's own
+conformance figures, so release 1.0 is not signed off while
+``clock_trunk_layers`` stays open.
+
 Open after this run
 -------------------
 

@@ -11,61 +11,63 @@ slot table, weights, delays and address map and reads back the status
 counters. The block is one flat level, `balta_frm`, on ASAP7 at 1.10592 GHz
 (904 ps), with full scan and clock gating, built for `NUM_CARRIERS` = 16.
 
-<img src="runs/full5_c16_route.png" width="150" alt="routed layout">
+<img src="runs/full8_c16_route.png" width="150" alt="routed layout">
 
-The picture is the routed design of run `full5_c16` (supply nets hidden): the
+The picture is the routed design of run `full8_c16` (supply nets hidden): the
 transmit banks along the north edge, the receive banks along the south edge,
 both rows against the east edge, and the lanes' logic along the west edge.
 
-**Status: SIGNOFF PASS in run `full5_c16`**, not yet released. The RTL is
-frozen at ade1057. In `full5_c16` (flow 34521b7, `runs/full5_c16.rst`)
-the sign-off command passed all 28 groups that apply: setup +3.7 ps at SS,
-hold +5.9 ps at FF, register clock pins at most 33.8 ps at TT, port skew
-28.2 ps against 45.2 ps, the RTL comparison proved, DRC and LVS clean. The
-own checks met their targets on the same database, among them the clock
-skew budget (52.7 ps at SS, 38.9 ps at FF against 90 ps) and the 60 ps
-clock-path limit at every pin (worst 43.0 ps at SS). In the run the slew
-check still exited with a miss, because `clock_path_limit` stood in
-`signoff/pending` with nothing failing under it; with the row removed
-(5a796ff) the check passed on the same database.
-
-That run was not one `make signoff` of one commit: it was started again
-from the tree stage for the scan restitch, and twice from the ECO stage for
-faults that the installed global router showed (see the record). Two of
-the specification's conformance figures are still open: trunk wiring
-98.03% on M6/M7 against all of it, and 10.0 um of leaf wiring above M5
-against none. So release 1.0 is not made.
+**Status: SIGNOFF PASS, and the sign-off command's release run passed, but
+release 1.0 is not signed off: one requirement stays open, trunk clock
+wiring on M6/M7 at 98.03% against all of it.** Run `full8_c16` is one
+`make signoff` of one commit (a6f73d3, RTL ade1057) from an empty build
+folder, in 2 h 52 min, and it gave SIGNOFF PASS. On its build, `signoff
+run signoff/balta_frm.toml --release` then passed at f11b452, which adds
+only records and documents to a6f73d3: `SIGNOFF PASS balta_frm: 30
+passed; not applicable: frozen, antenna, rebuilt, levels`. The open item
+is `clock_trunk_layers` in `signoff/pending`, after three attempts
+(`runs/trunk_loss.rst`); the command's release bars do not judge it, the
+project's conformance check does. The sign-off command passed all 29 groups that
+apply in `make signoff`, lock included: setup +3.7 ps at SS, hold +5.9 ps at FF, register clock pins at
+most 33.8 ps at TT, port skew 28.2 ps against 45.2 ps, the RTL comparison
+proved, DRC and LVS clean (`runs/full8_c16.rst`). Every own check passed
+on the same database: floorplan and scan, SLVT share, clock skew (52.7 ps
+at SS, 38.9 ps at FF against 90 ps), the 60 ps clock-path limit at every
+pin (worst 43.0 ps at SS), scan shift through all 16 chains, the
+four-state reset simulation, the views, and conformance with no leaf
+wiring above M5. The conformance check passes only because the trunk
+figure stands as an open item.
 
 ## Targets and measured results
 
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack +3.7 ps at SS, +153.5 at TT, +229.0 at FF in func | `full5_c16`, ade1057 (flow 34521b7), make signoff |
-| hold | slack >= 0 | met: +5.9 ps at FF, +16.2 at TT, +24.4 at SS, in both modes | `full5_c16`, make signoff |
-| register clock-pin slew at TT | <= 60 ps | met: worst 33.8 ps, 0 of 17,778 pins over | `full5_c16`, make signoff |
-| port skew at port registers | as locked | core clock 28.2 ps at SS (at most 45.2 ps), passes at every corner in both modes | `full5_c16`, make signoff |
-| clock skew per clock, mode and corner | 90 ps (specification) | met: core clock 52.7 ps at SS and 38.9 ps at FF, ring clock 52.4 and 37.1 ps, both modes | `full5_c16`, own check |
-| clock-path transition limit | 60 ps at every clock-network pin | met: worst 43.0 ps at SS, 33.8 at TT, 30.2 at FF, 0 of 23,260 pins over, both modes | `full5_c16`, own check |
-| ring clock | 20 ns | met in func | `full5_c16` |
-| scan shift | 5 ns | met: setup +741.1 ps at SS, hold +5.9 ps at FF in shift | `full5_c16`, make signoff |
-| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full5_c16` |
-| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full5_c16`; `tb/carrier_capacity.py` |
-| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full5_c16`; `tb/carrier_capacity.py` |
-| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full5_c16` |
-| bench, gate simulation, mutants, coverage | pass | pass: 16 of 16 bench items, 24 of 24 gate-level runs (synthesized and final netlists), mutants (96.7%, 85.0% in control) and coverage | `full5_c16` |
-| equivalence, crossings, LVS, DRC | pass | pass (DRC on 113 of the die's 561 windows, as the command draws them) | `full5_c16` |
-| RTL comparison | pass | pass: 288 of 288 outputs, 17,784 of 17,787 registers proved, 3 on 20,000 random cycles | `full5_c16` |
-| bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | `full5_c16`; in CI through `make test` |
-| SLVT share | <= 28% of instances | 5.43% of 891,153 instances (9.63% of logic cells) | `full5_c16`, own check |
-| static IR drop | <= 2% per rail | 0.96% on VDD (6.71 mV), 0.80% on VSS, workload at the 20 ns ring clock | `full5_c16`, make signoff |
-| clock wiring above the last stage on M6/M7 | all | 98.03% of 16,151.2 um (open) | `full5_c16`, own check |
-| leaf clock wiring outside M2 to M5 | 0 um | 10.0 um, all M6 on five leaf nets (open) | `full5_c16`, own check |
-| block shapes on reserved M6/M7 tracks | 0 | 0 on 1,887 tracks | `full5_c16`, own check |
-| padding on cells with five or more signal pins | every instance | 25,347 of 25,347 | `full5_c16`, own check |
-| starting utilization | 48% | 47.69% (die 160.92 x 321.84 um, 51,790 um2; core 156.60 x 317.52 um) | `full5_c16`, own check |
+| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack +3.7 ps at SS, +153.5 at TT, +228.5 at FF in func | `full8_c16`, ade1057 (flow a6f73d3), make signoff |
+| hold | slack >= 0 | met: +5.9 ps at FF, +16.2 at TT, +24.4 at SS, in both modes | `full8_c16`, make signoff |
+| register clock-pin slew at TT | <= 60 ps | met: worst 33.8 ps, 0 of 17,778 pins over | `full8_c16`, make signoff |
+| port skew at port registers | as locked | core clock 28.2 ps at SS (at most 45.2 ps), passes at every corner in both modes | `full8_c16`, make signoff |
+| clock skew per clock, mode and corner | 90 ps (specification) | met: core clock 52.7 ps at SS and 38.9 ps at FF, ring clock 52.4 and 37.1 ps, both modes | `full8_c16`, own check |
+| clock-path transition limit | 60 ps at every clock-network pin | met: worst 43.0 ps at SS, 33.8 at TT, 30.2 at FF, 0 of 23,260 pins over, both modes | `full8_c16`, own check |
+| ring clock | 20 ns | met in func | `full8_c16` |
+| scan shift | 5 ns | met: setup +741.1 ps at SS, hold +5.9 ps at FF in shift | `full8_c16`, make signoff |
+| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full8_c16` |
+| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full8_c16`; `tb/carrier_capacity.py` |
+| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full8_c16`; `tb/carrier_capacity.py` |
+| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full8_c16` |
+| bench, gate simulation, mutants, coverage | pass | pass: 16 of 16 bench items, 24 of 24 gate-level runs (synthesized and final netlists), mutants (100%, 85.0% in control) and coverage | `full8_c16` |
+| equivalence, crossings, LVS, DRC | pass | pass (DRC on 113 of the die's 561 windows, as the command draws them) | `full8_c16` |
+| RTL comparison | pass | pass: 288 of 288 outputs, 17,784 of 17,787 registers proved, 3 on 20,000 random cycles | `full8_c16` |
+| bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | `full8_c16`; in CI through `make test` |
+| SLVT share | <= 28% of instances | 5.43% of 891,153 instances (9.63% of logic cells) | `full8_c16`, own check |
+| static IR drop | <= 2% per rail | 0.96% on VDD (6.71 mV), 0.80% on VSS, workload at the 20 ns ring clock | `full8_c16`, make signoff |
+| clock wiring above the last stage on M6/M7 | all | 98.03% of 16,151.2 um (open, `clock_trunk_layers`) | `full8_c16`, own check |
+| leaf clock wiring outside M2 to M5 | 0 um | met: 0.0 um on 2,217 leaf nets, after the ECO's leaf mend took five leaves from 9.95 um to 0 | `full8_c16`, own check |
+| block shapes on reserved M6/M7 tracks | 0 | 0 on 1,887 tracks | `full8_c16`, own check |
+| padding on cells with five or more signal pins | every instance | 25,347 of 25,347 | `full8_c16`, own check |
+| starting utilization | 48% | 47.69% (die 160.92 x 321.84 um, 51,790 um2; core 156.60 x 317.52 um) | `full8_c16`, own check |
 | planned size | 85,000 cells at synthesis (the requirements' first estimate was about 50,000) | 84,113 at synthesis, 86,159 after placement (ceiling 170,000) | `synth_first`, `place_c16` |
-| scan chains | 16: 13 core chains balanced to within one flop, 3 ring chains | 13 core chains of 1,193 or 1,194 flops, 3 ring chains of 752 or 753, taken leaf by leaf; all 17,778 flops shift in simulation | `full5_c16`, own checks |
-| router DRC | 0 | 0 violations after detailed routing and after the ECO | `full5_c16` |
+| scan chains | 16: 13 core chains balanced to within one flop, 3 ring chains | 13 core chains of 1,193 or 1,194 flops, 3 ring chains of 752 or 753, taken leaf by leaf; all 17,778 flops shift in simulation | `full8_c16`, own checks |
+| router DRC | 0 | 0 violations after detailed routing and after the ECO | `full8_c16` |
 
 The SRAM figures rest on the abstract, typical-only fakeram model and are
 estimates. The planned size was corrected from the requirements' estimate of
@@ -76,41 +78,62 @@ and 32 carriers, run `synth_first`).
 
 ## Open items
 
-- One `make signoff` of one commit from an empty build folder to the
-  verdict, within 5 hours, has not run yet. The stages of `full5_c16` add
-  up to 3 h 50 min with the sign-off line, on a machine with nothing else
-  running; earlier runs shared the machine and took up to 7.5 hours.
-- Clock layers (`clock_trunk_layers`, `clock_leaf_layers`): trunk wiring
-  98.03% of 16,151.2 um on M6/M7 in `full5_c16` (318.3 um off; 98.84%
-  after the fenced trunk pass, before the main route repaired the 176
-  trunk nets that the pass left in a violation), and 10.0 um of leaf
-  wiring on M6, in five hops of 0.5 to 4.4 um.
-- The installed global router routes only nets without a wire, and a
-  buffer inserted after `repair_timing` crashes its net callback unless it
-  has been called once in the session. The ECO now estimates its changed
-  nets from placement and routes them globally once they have lost their
-  wires (`runs/full5_c16.rst`). Its detailed route still walks the whole
-  die: 13 minutes for 8 nets in `full5_c16`.
+- Trunk wiring above the last buffer level (`clock_trunk_layers`): 98.03%
+  of 16,151.2 um on M6/M7 in `full5_c16` and `full8_c16` (318.3 um off),
+  after three attempts: the stock route with the trunk rule (94.90%), the
+  fenced trunk pass of the route stage (98.84% after the pass), and trunk
+  cells spread apart (no gain in a window trial). Of the 318.3 um, 175.4 um
+  are trunk-pass wires through other trunk nets' fence openings where trunk
+  cells stand side by side, and 130.3 um come from the main route's repair
+  of 87 trunk nets that the pass left in violations against the grid
+  (`runs/trunk_loss.rst`, which names two remedies not yet tried).
+- The ECO stops at 0 ps of setup and 1 ps of hold on the flow's
+  extraction, which does not cover the step to sign-off measured in
+  `full8_c16`: on the same worst setup path sign-off reads 5.9 ps less,
+  all of it in where the input budget starts (its reference register's
+  clock at 363.4 ps against 357.5 ps in the ECO's session), and hold at FF
+  1.1 ps less (`runs/full8_c16.rst`).
+- The ECO's detailed route walks the whole die in its first pass, whatever
+  it routes: 9 min 17 s for 8 nets in `full8_c16`, and the leaf mend's pass
+  another 9 min 35 s for five leaves.
+- Nets made by the latency balance (`clock_delay_N`), the scan enable tree
+  (`scan_en_tree_N_N`), the SRAM clock chains and the leaf split carry the
+  name of a cell: 2,829 nets in `full5_c16`'s ECO database. OpenSTA then
+  reads their internal SPEF nodes as pins of that cell and drops them
+  (STA-1652, over 1,000 warnings in the route and ECO stages' logs), so the
+  flow's timing of those nets in the route stage and the ECO rests on
+  incomplete parasitics. The final stage renames the nets, and its log,
+  sign-off and the own checks read no such warning; the ECO's figures
+  agreed with sign-off's to 1.1 ps on hold at FF (+7.0 against +5.9 ps).
+  The names should be made apart where the nets are created, which changes
+  the tree stage's output.
 - Design review of the tree plan: rows T1 (port registers against their
-  mean; sign-off's port check reads 28.2 ps against 45.2 ps in `full5_c16`),
-  T2 (the worst hold endpoint is a TX bank input whose clock arrives 43 ps
-  after its launching register's), T3, T5, T6, T7, T10 and T11 have no fix
-  of their own yet; T4 is fixed in part by the scan restitch and T8 by the
-  gate-leaf buffers.
+  mean; sign-off's port check reads 28.2 ps against 45.2 ps), T2 (the worst
+  hold endpoint is a TX bank input whose clock arrives 43 ps after its
+  launching register's), T3, T5, T6, T7, T10 and T11 have no fix of their
+  own yet; T4 is fixed in part by the scan restitch and T8 by the gate-leaf
+  buffers.
 - The RTL comparison failed in `full_c16` and in `full3b_c16`, both on a
   loaded machine, each time on the same 36 registers of the receive time
   base and the store, which sit behind registers that carry two names
   (`runs/full3b_c16.rst`). It passed in `full2_c16`, alone on
-  `full3b_c16`'s database, and in `full5_c16` (1,398 s, with `patience = 3`
-  and the side parts of `make signoff` on three threads).
-- Four mutants survive the bench. Each changes nothing that a port can show:
-  bit 3 of the receive FIFO drop sum (eight drops in one cycle cannot occur),
-  two registers that load in a cycle in which nothing reads them
-  (`frm_arbiter` grant entry, `frm_store` pair select), and the reset value
-  of a lane's marker count, which is loaded before it is read. The drop sum
-  and grant entry mutants change no signal at all, and an assertion on the
-  pair select or the marker count would need a bench that reaches inside the
-  design, which sign-off refuses (`runs/bench_closure.rst`).
+  `full3b_c16`'s database, in `full5_c16` (1,398 s) and in `full8_c16`
+  (1,214 s), both with `patience = 3` and the side parts of
+  `make signoff` on three threads.
+- Mutants that survive the bench change nothing that a port can show, and
+  the set depends on which equivalence proofs end in time. In `full8_c16`
+  three of the control draw survive: 91 (the `frm_arbiter` grant entry,
+  which loads in a cycle in which nothing reads it), 97 (the reset value of
+  a lane's marker count, which is loaded before it is read) and 110 (the
+  receive lookup's `judge_valid` and its two event flags left out of reset:
+  by a reading of the RTL, not a proof, they differ only in the first cycle
+  of a reset, which lasts at least 89 core cycles, and the store's
+  registers that read them are in reset then too). 15
+  (bit 3 of the receive FIFO drop sum, which cannot be reached) was proved
+  equivalent in `full8_c16` and survived in `full5_c16`, where its proof
+  did not end in time; 101 (the `frm_store` pair select) was proved
+  equivalent in both. An assertion on a register would need a bench that
+  reaches inside the design, which sign-off refuses (`runs/bench_closure.rst`).
 - The kit has no antenna rules, so the antenna checks judge nothing.
 
 ## Running
@@ -134,10 +157,11 @@ inputs changes.
 `signoff run signoff/balta_frm.toml` (every group, both modes, SS, TT and FF),
 the project's own checks, the routed picture and the hand-off views side by
 side, and fails if any of them fails. `make signoff SIGNOFF_FLAGS=--record`
-also renews `runs/signoff.csv`. In run `full5_c16`, with nothing else on
-the 15 cores, the stages took 3 h 13 min to the GDS: 11 min to placement,
-16 for the tree, 14 for global routing, 119 for the trunk pass and
-detailed routing, 26 for the ECO and 8 for the final stage and GDS. The
+also renews `runs/signoff.csv`. In run `full8_c16`, with nothing else on
+the 15 cores, the stages took 2 h 15 min to the GDS: 5 min to placement,
+9 for the tree, 8 for global routing, 75 for the trunk pass and detailed
+routing, 31 for the ECO with its leaf mend and 6 for the final stage and
+GDS; the whole `make signoff` took 2 h 52 min. The
 sign-off command then runs on eight cores, with the own checks, the
 picture and the views beside it on three threads each. The block is one flat level, so the command's timing is
 already flat and no separate flat-timing script is needed. The own checks, each also a
@@ -149,6 +173,7 @@ target of its own:
 | `own-conformance` | clock wiring above the last stage on M6/M7, no block shape on a reserved M6/M7 track, padding on every cell with five or more signal pins |
 | `own-slvt` | SLVT share, at most 28% of standard-cell instances |
 | `own-clock-slew` | slew at every clock-network pin, at every corner and mode, against the SDC's clock-path transition limit |
+| `own-clock-skew` | spread of the register clock arrivals per clock, mode and corner (SS and FF) on extracted wires, one corner a session, against the specification's 90 ps budget; the SRAM clock pins' arrivals are reported beside it |
 | `own-scan-shift` | a pattern shifted through all 16 chains of the final netlist (Icarus, the kit's cell models) |
 | `own-reset-x` | a four-state Icarus simulation of the RTL and of the synthesized netlist in which no control output is unknown after reset |
 
