@@ -476,8 +476,17 @@ On the global routes of run ``tree6_c16`` this tree has 49.3 ps of core
 clock skew and 43.6 ps of ring clock skew at SS. No register or SRAM clock
 pin is over the clock-path limit at any corner, and 8 gate and buffer
 inputs on one leaf of the gate tree are over it at SS, by up to 2.5 ps.
-The tree has not been routed, and the tree stage's hold repair does not
-yet finish on it, so its hold buffers are not known.
+Routed, with every tree buffer that drives a gate made a BUFx12f and the
+scan chains taken leaf by leaf, in run ``full8_c16``: 52.7 ps of core clock
+skew at SS and 38.9 ps at FF, 52.4 and 37.1 ps for the ring clock, the
+worst clock-network pin at 43.0 ps at SS, and 1,989 hold buffers from the
+tree stage's repair (4,691 endpoints under its 15 ps margin).
+
+The route stage routes the trunk first, alone, with M2 to M5 fenced off
+except close round the trunk pins, and the main route then routes round
+it. After its last round the ECO routes again, alone and held to M2 to
+M5, every leaf that the detailed router took above M5 (five leaves and
+9.95 um in run ``full8_c16``, none left).
 
 Clock-path transition limit
 """""""""""""""""""""""""""
