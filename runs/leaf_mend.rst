@@ -61,3 +61,14 @@ and the conformance check reports the leaves. When the mend succeeds, the
 ECO extracts the mended design in a session of its own and reports its
 figures from that extraction. signoff/pending no longer lists
 ``clock_leaf_layers``.
+
+Before the run reached its ECO, the ECO's new block (from ``# LEAF MEND``
+to ``# REPORTS`` of ``flow/stages/eco.tcl``) was run alone in a six-thread
+session on ``full5_c16``'s ECO database and SPEF: the mend took 653 s and
+gave the trial's figures, and the stage's figures on the mended extraction
+were those of the round (setup +9.6 ps at SS, hold +7.0 ps at FF). In run
+``full8_c16`` the mend took 680 s on twelve threads (first pass 9 min 35 s,
+peak 22.2 GB) and left 0.00 um outside M2 to M5, and the conformance check
+on the final database read 0.0 um on 2,217 leaves (``runs/full8_c16.rst``).
+The fallback, in which the ECO keeps the unmended database with FLW 262,
+has not been seen to run.
