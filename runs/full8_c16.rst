@@ -183,9 +183,20 @@ this path the flow reads setup 5.9 ps (ECO) and 4.4 ps (final stage) better
 than sign-off, and hold at FF 1.1 ps better (ECO) or equal (final stage).
 The ECO stops at 0 ps of setup and 1 ps of hold on its own extraction,
 which this step does not cover: the run passed because the worst path had
-9.6 ps there. Why the flow's session resolves the budget's start 5.9 ps
-earlier was not traced; it loads SS and FF together, where sign-off times
-one corner at a time.
+9.6 ps there.
+
+The cause, found afterwards on this run's ``7_final.odb`` and
+``7_final.spef``: the constraints take each budget's reference register at
+the moment they are read, and the flow's sessions read them with SS and FF
+loaded together, where sign-off times one corner at a time. Read with SS
+and FF, ``constraints/func.sdc`` names
+``u_rx/g_lane[0].u_lane/g_byte[15].value[3]$_DFF_P_/CLK`` as the reference
+pin of ``txs_carrier[3]``; read with SS alone, as sign-off reads it,
+``u_config/active[205]$_SDFF_PP0_/CLK`` (``write_sdc`` of each session, two
+threads). The flow's sessions therefore judge the SS port budgets against
+a register whose SS clock arrives 5.9 ps earlier than sign-off's. A fix
+would give the flow's sessions the SS corner's reference registers, or the
+ECO a setup floor that covers the step; neither is made.
 
 Release run
 -----------
@@ -209,7 +220,8 @@ Open after this run
 
 - The ECO's setup and hold floors (0 and 1 ps on the flow's extraction) do
   not cover the measured step to sign-off (5.9 ps of setup on the worst
-  path, from the budget's start; 1.1 ps of hold).
+  path, because the flow's two-corner sessions take another reference
+  register for the port budgets; 1.1 ps of hold).
 - ``clock_trunk_layers``: 98.03% on M6/M7, 318.3 um off, the same as
   ``full5_c16``; what limits it is in ``runs/trunk_loss.rst``.
 - The ECO's router passes walk the whole die (9 min 17 s for 8 nets, 9 min

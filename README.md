@@ -92,7 +92,10 @@ and 32 carriers, run `synth_first`).
   `full8_c16`: on the same worst setup path sign-off reads 5.9 ps less,
   all of it in where the input budget starts (its reference register's
   clock at 363.4 ps against 357.5 ps in the ECO's session), and hold at FF
-  1.1 ps less (`runs/full8_c16.rst`).
+  1.1 ps less (`runs/full8_c16.rst`). The constraints take the budgets'
+  reference registers when they are read, and the flow reads them with SS
+  and FF loaded together, which picks another register than sign-off's
+  one corner at a time.
 - The ECO's detailed route walks the whole die in its first pass, whatever
   it routes: 9 min 17 s for 8 nets in `full8_c16`, and the leaf mend's pass
   another 9 min 35 s for five leaves.
