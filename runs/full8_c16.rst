@@ -194,7 +194,8 @@ and FF, ``constraints/func.sdc`` names
 pin of ``txs_carrier[3]``; read with SS alone, as sign-off reads it,
 ``u_config/active[205]$_SDFF_PP0_/CLK`` (``write_sdc`` of each session, two
 threads). The flow's sessions therefore judge the SS port budgets against
-a register whose SS clock arrives 5.9 ps earlier than sign-off's. A fix
+another register, whose clock the ECO's session put 5.9 ps before
+sign-off's reference register (357.5 against 363.4 ps). A fix
 would give the flow's sessions the SS corner's reference registers, or the
 ECO a setup floor that covers the step; neither is made.
 
