@@ -238,8 +238,13 @@ of counted cells, and with four signal pins they need no padding.
      - Not fixed: the port registers have no group of their own. Sign-off's
        port check on ``full5_c16``'s final database reads 28.2 ps at SS
        against 45.2 ps (612 port registers, worst
-       ``u_tx/u_builder/hold_base[7]``), 24.0 at TT and 22.1 at FF. The own
-       clock-skew check does not report distance from the mean
+       ``u_tx/u_builder/hold_base[7]``), 24.0 at TT and 22.1 at FF, and the
+       same in ``full8_c16``. The own clock-skew check does not report
+       distance from the mean. In ``full8_c16`` the flow's sessions, which
+       read the constraints with SS and FF loaded, took another reference
+       register for the port budgets than sign-off's SS session, and read
+       the worst setup path 5.9 ps better than sign-off
+       (runs/full8_c16.rst)
    * - T2
      - Each SRAM clock pin joins beside the nearest leaf buffer of ungated
        registers and adds one buffer per 40 um of the way, while the
