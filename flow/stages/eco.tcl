@@ -91,18 +91,24 @@ estimate_parasitics -placement
 # drops the router's patches. Written after it, run full3_c16's database
 # streamed with 18 wires lost and failed DRC on thousands of V1 enclosures,
 # so the design is written first and extracted in a session of its own.
-proc extract_apart {database spef} {
+# extract_file extracts a written database and reads its wires into this
+# session; extract_apart writes this session's design for it first.
+proc extract_file {database spef} {
   global corners platform_dir
-  write_db $database
   set ::env(EXTRACT_DB) $database
   set ::env(EXTRACT_SPEF) $spef
   set ::env(PLATFORM_DIR) $platform_dir
   exec openroad -no_init -no_splash -exit -threads $::flow_threads \
     -log [file rootname $spef]_extract.log flow/scripts/extract_session.tcl >@ stdout 2>@ stderr
-  file delete $database
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
+}
+
+proc extract_apart {database spef} {
+  write_db $database
+  extract_file $database $spef
+  file delete $database
 }
 
 extract_apart $build_dir/6_eco_start.odb $build_dir/6_eco_start.spef
@@ -301,13 +307,7 @@ if {[catch {exec openroad -no_init -no_splash -exit -threads $::route_threads -l
   utl::report "figure eco leaf_mend_applied 1"
   file delete $build_dir/6_eco_unmended.odb
   file rename -force $build_dir/6_eco_mended.odb $build_dir/6_eco.odb
-  set ::env(EXTRACT_DB) $build_dir/6_eco.odb
-  set ::env(EXTRACT_SPEF) $build_dir/6_eco.spef
-  exec openroad -no_init -no_splash -exit -threads $::flow_threads \
-    -log $build_dir/6_eco_extract.log flow/scripts/extract_session.tcl >@ stdout 2>@ stderr
-  foreach corner $corners {
-    read_spef -corner $corner $build_dir/6_eco.spef
-  }
+  extract_file $build_dir/6_eco.odb $build_dir/6_eco.spef
 }
 
 # REPORTS
