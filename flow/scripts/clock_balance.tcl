@@ -61,12 +61,12 @@ proc insert_delay_chain {iterm count master} {
   set net [$iterm getNet]
   $iterm disconnect
   for {set step 0} {$step < $count} {incr step} {
-    while {[$block findInst clock_delay_$delay_index] ne "NULL" || [$block findNet clock_delay_$delay_index] ne "NULL"} {
+    while {[$block findInst clock_delay_$delay_index] ne "NULL" || [$block findNet clock_delay_${delay_index}_net] ne "NULL"} {
       incr delay_index
     }
     set buffer [odb::dbInst_create $block $master clock_delay_$delay_index]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clock_delay_$delay_index]
+    set net [odb::dbNet_create $block clock_delay_${delay_index}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y

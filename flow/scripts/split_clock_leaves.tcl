@@ -139,12 +139,12 @@ proc split_leaf_pass {reach_um touched_name} {
       dict set touched [$parent getName] $parent
       continue
     }
-    while {[$block findInst leaf_split_$index] ne "NULL" || [$block findNet leaf_split_$index] ne "NULL"} {
+    while {[$block findInst leaf_split_$index] ne "NULL" || [$block findNet leaf_split_${index}_net] ne "NULL"} {
       incr index
     }
     set twin [odb::dbInst_create $block [$leaf getMaster] leaf_split_$index]
     [$twin findITerm A] connect $parent
-    set twin_net [odb::dbNet_create $block leaf_split_$index]
+    set twin_net [odb::dbNet_create $block leaf_split_${index}_net]
     $twin_net setSigType CLOCK
     [$twin findITerm Y] connect $twin_net
     foreach entry $far {

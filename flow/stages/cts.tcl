@@ -143,7 +143,7 @@ foreach bank $banks {
     set name sram_clock_${index}_$step
     set buffer [odb::dbInst_create $block $chain_master $name]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr {$leaf_x + ($x - $leaf_x) * ($step + 1) / $count}] [expr {$leaf_y + ($y - $leaf_y) * ($step + 1) / $count}]

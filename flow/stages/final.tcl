@@ -18,8 +18,9 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # NET NAMES
-# The scan enable tree names each buffer and its output net alike, which a
-# netlist reader takes as one name declared twice. Such nets get a suffix.
+# A net named like a cell reads as one name declared twice in the netlist,
+# and its SPEF nodes as that cell's pins. The stages name new nets apart,
+# so this finds none unless a tool made one.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -63,7 +63,7 @@ while {true} {
   set index 0
   foreach cluster [split_by_location $sinks $limit] {
     set name "scan_en_tree_${level}_$index"
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     set buffer [odb::dbInst_create $block $master $name]
     [$buffer findITerm Y] connect $net
     set sum_x 0
