@@ -131,13 +131,13 @@ proc worst_slack {min_max} {
 # resized cell to mark them, so they are off. The first round also mends the
 # electrical limits and takes the split leaves.
 proc eco_round {round hold_margin} {
-  global block build_dir platform_dir split_nets hold_floor
+  global block build_dir platform_dir split_nets hold_floor setup_floor
   set before [cell_places]
 
   if {$round == 1} {
     repair_design -slew_margin 10 -cap_margin 10
   }
-  repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_pin_swap -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $setup_floor -skip_last_gasp -skip_pin_swap -skip_buffer_removal -verbose
 
   # Endpoints under the floor on the extracted wires get their own hold
   # buffer before repair_timing runs. Its first move replaces a net's
@@ -259,9 +259,16 @@ proc eco_round {round hold_margin} {
 # and sign-off read setup 2.7 ps better at SS (run full2_c16, both +4.0 ps
 # and +4.2 against +6.9 ps). A round repairs hold to 5 ps over its estimate,
 # and in run full3_c16 one endpoint came out at -0.7 ps once routed, so the
-# stage repeats a round until the routed design holds 1 ps of hold and no
-# setup miss on the flow's extraction, at most three rounds.
+# stage repeats a round until the routed design holds 1 ps of hold and the
+# setup floor below on the flow's extraction, at most three rounds.
 set hold_floor 1.0
+
+# The flow reads the constraints with SS and FF loaded, and the port
+# budgets then refer to another register than in sign-off's SS session. In
+# run full8_c16 that put the worst input path 5.9 ps better here than at
+# sign-off, so setup is repaired to 6 ps.
+set setup_floor 6.0
+
 set spef $build_dir/6_eco_start.spef
 set rounds 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -274,7 +281,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set setup [worst_slack max]
   utl::report [format "figure eco round%d_hold_wns_ps %.1f" $round $hold]
   utl::report [format "figure eco round%d_setup_wns_ps %.1f" $round $setup]
-  if {$hold >= $hold_floor && $setup >= 0} {
+  if {$hold >= $hold_floor && $setup >= $setup_floor} {
     break
   }
   if {$round == 3} {
