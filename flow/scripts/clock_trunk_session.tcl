@@ -23,11 +23,13 @@ if {$pass in {even odd}} {
 }
 
 # REPAIR
-# The nets still in a violation, mostly against the grid's M5 and M6
-# straps next to a pin, lose their wires and are routed again alone. Only
-# their own openings are open, so they can be made wider, up to 0.8 um on
-# M5, and still stay inside the one micron of pin access. What is left
-# after that goes to the main route with its guides.
+# The nets still in a violation lose their wires and are routed again
+# alone, with only their own openings open. Those are made 0.45 um on M4
+# and M5, which lets a via stack step past a 0.216 um M5 strap over the pin
+# (most violations against the grid were there), while the openings of two
+# pins of one net merge only where the pins stand within about 0.9 um, so
+# that a wire between them stays inside the one micron of pin access. What
+# is left after that goes to the main route with its guides.
 if {$pass eq "repair"} {
   set nets [trunk_route_nets]
   foreach net $nets {
@@ -36,7 +38,7 @@ if {$pass eq "repair"} {
     }
   }
   route_clock_trunk $nets route_trunk_repair $build_dir/reports/route_trunk_repair_drc.rpt \
-    {M2 0.3 M3 0.3 M4 0.5 M5 0.8} 6
+    {M2 0.1 M3 0.1 M4 0.45 M5 0.45} 6
 }
 
 write_db $build_dir/$::env(TRUNK_OUTPUT)
