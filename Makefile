@@ -17,7 +17,7 @@ TIMED = flow/scripts/stage_time.sh $(REPORTS)/stage_times.txt
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all synth platform floorplan pdn scan place image cts route eco final views signoff signoff-run own-checks \
-  own-floorplan own-conformance own-slvt own-clock-slew own-clock-skew own-scan-shift own-reset-x own-cases own-view-cases route-image conformance-doc model test early check ci FORCE
+  own-floorplan own-conformance own-slvt own-clock-slew own-clock-skew own-scan-shift own-reset-x own-inside own-cases own-view-cases route-image conformance-doc model test early check ci FORCE
 all: place
 
 # STAGE STAMPS
@@ -299,9 +299,15 @@ own-reset-x: $(BUILD)/synth.v
 	python3 scripts/reset_x_sim.py
 	python3 scripts/reset_x_sim.py --netlist $(BUILD)/synth.v
 
+# Assertions on registers that no port shows. The bench reaches inside the
+# design, which the sign-off bench may not do, so it runs here.
+own-inside:
+	python3 scripts/inside_sim.py
+
 # Each own check on its bad input from tests/cases, where it must fail. The
 # scan and SLVT cases run on the placed database, the view cases on the
-# views, and each of those must also name what it broke.
+# views. Each view case and each white-box case must also name what it
+# broke.
 CASES := $(BUILD)/cases
 
 own-cases: $(BUILD)/4_place.odb $(BUILD)/5_cts.odb own-view-cases
@@ -314,6 +320,18 @@ own-cases: $(BUILD)/4_place.odb $(BUILD)/5_cts.odb own-view-cases
 	! DB=$(BUILD)/5_cts.odb THREADS=$(THREADS) $(OPENROAD) tests/cases/clock_slew_leaf_moved.tcl
 	! DB=$(BUILD)/5_cts.odb THREADS=$(THREADS) $(OPENROAD) tests/cases/clock_skew_leaf_delayed.tcl
 	mkdir -p $(CASES)
+	! python3 scripts/inside_sim.py --patch tests/cases/mutant_97_run_count_reset.patch \
+	  > $(CASES)/mutant_97_run_count_reset.log
+	grep 'lane 2 run_count is 1 after an edge in reset' $(CASES)/mutant_97_run_count_reset.log
+	! python3 scripts/inside_sim.py --patch tests/cases/mutant_110_judge_valid_reset.patch \
+	  > $(CASES)/mutant_110_judge_valid_reset.log
+	grep 'check lookup_flags_reset failed' $(CASES)/mutant_110_judge_valid_reset.log
+	! python3 scripts/inside_sim.py --patch tests/cases/grant_entry_write_cycle.patch \
+	  > $(CASES)/grant_entry_write_cycle.log
+	grep 'lookup_entry [01] in a write cycle' $(CASES)/grant_entry_write_cycle.log
+	! python3 scripts/inside_sim.py --patch tests/cases/write_cycle_reset_high.patch \
+	  > $(CASES)/write_cycle_reset_high.log
+	grep 'two write cycles in a row' $(CASES)/write_cycle_reset_high.log
 	DB=$(BUILD)/5_cts.odb PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(CASES)/reserved_track_wire.odb \
 	  $(OPENROAD) tests/cases/reserved_track_wire.tcl
 	! DB=$(CASES)/reserved_track_wire.odb PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(CONFORMANCE_LIBS)" \
@@ -350,8 +368,10 @@ model:
 	$(MAKE) -C model/murphi
 
 # The bench, its mutants and its coverage; four cores leave the flow its eight.
+# The own white-box bench follows.
 test:
 	signoff run signoff/balta_frm.toml --only lock,design,bench,mutants,coverage -j 4
+	$(MAKE) own-inside
 
 early: $(BUILD)/4_place.odb
 	signoff run signoff/balta_frm.toml --early $(BUILD)/4_place.odb
