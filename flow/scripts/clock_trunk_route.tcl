@@ -18,6 +18,16 @@ proc trunk_route_nets {} {
   return $nets
 }
 
+proc trunk_nets_routed {} {
+  set nets {}
+  foreach net [clock_nets] {
+    if {[$net getWire] ne "NULL" && ![clock_net_is_leaf $net]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Tree level of a clock net, in cells from its clock port
 proc clock_net_level {net} {
   global clock_net_levels
@@ -146,6 +156,27 @@ proc pin_windows {nets margin} {
   return $windows
 }
 
+# Windows round the shapes on one layer of trunk nets routed by an earlier
+# pass. Under the fence those wires broke its spacing where nobody could
+# mend them: the odd-level pass of a trial started with 18,917 violations
+# and stayed there. The margin leaves the layer's spacing and no room for
+# another wire.
+proc routed_wire_windows {nets layer_name margin} {
+  set windows {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [lindex [net_shapes $net] 1] {
+      lassign $shape piece layer x1 y1 x2 y2
+      if {$layer eq $layer_name} {
+        lappend windows [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+      }
+    }
+  }
+  return $windows
+}
+
 # Trunk nets named in a violation of the router's report. Every violation
 # must name its nets, or a trunk net in it would lose its guides unrepaired.
 proc nets_in_violations {drc_report nets} {
@@ -181,11 +212,17 @@ proc nets_in_violations {drc_report nets} {
 # Every other net keeps its guides. The pass stops after a few iterations,
 # and a trunk net still in a violation then keeps its guides, so that a
 # later pass or the main route repairs it.
-proc route_clock_trunk {trunk name drc_report margins_um end_iteration} {
+proc route_clock_trunk {trunk name drc_report margins_um wire_margins_um end_iteration} {
   set block [ord::get_db_block]
   set in_trunk {}
   foreach net $trunk {
     dict set in_trunk $net 1
+  }
+  set routed {}
+  foreach net [trunk_nets_routed] {
+    if {![dict exists $in_trunk $net]} {
+      lappend routed $net
+    }
   }
   set other {}
   foreach net [$block getNets] {
@@ -199,7 +236,10 @@ proc route_clock_trunk {trunk name drc_report margins_um end_iteration} {
   set fence {}
   dict for {layer_name margin_um} $margins_um {
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    foreach rect [die_less_windows [pin_windows $trunk [ord::microns_to_dbu $margin_um]]] {
+    set windows [pin_windows $trunk [ord::microns_to_dbu $margin_um]]
+    lappend windows {*}[routed_wire_windows $routed $layer_name \
+      [ord::microns_to_dbu [dict get $wire_margins_um $layer_name]]]
+    foreach rect [die_less_windows $windows] {
       lappend fence [odb::dbObstruction_create $block $layer {*}$rect]
     }
   }

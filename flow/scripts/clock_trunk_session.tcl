@@ -1,5 +1,6 @@
 source flow/scripts/corners.tcl
 source flow/scripts/clock_trunk_route.tcl
+source flow/scripts/eco_route.tcl
 
 # The detailed router is the one step that gains from more threads.
 set_thread_count $::route_threads
@@ -8,6 +9,11 @@ set pass $::env(TRUNK_PASS)
 read_db $build_dir/$::env(TRUNK_INPUT)
 source $platform_dir/restrict/clock_rules.tcl
 set_routing_layers -signal M2-M7
+
+# Clearance round the wires of earlier passes: one spacing on M2 and M3
+# (0.036 um pitch) and on M4 and M5 (0.048 um), less than a wire and two
+# spacings.
+set wire_margins {M2 0.05 M3 0.05 M4 0.07 M5 0.07}
 
 # TREE LEVELS
 # Each level parity is routed in a session of its own, so that the
@@ -19,7 +25,7 @@ set_routing_layers -signal M2-M7
 if {$pass in {even odd}} {
   set nets [trunk_nets_of_parity [expr {$pass eq "odd"}]]
   route_clock_trunk $nets route_trunk_$pass $build_dir/reports/route_trunk_${pass}_drc.rpt \
-    {M2 0.1 M3 0.1 M4 0.15 M5 0.3} 4
+    {M2 0.1 M3 0.1 M4 0.15 M5 0.3} $wire_margins 4
 }
 
 # REPAIR
@@ -38,7 +44,7 @@ if {$pass eq "repair"} {
     }
   }
   route_clock_trunk $nets route_trunk_repair $build_dir/reports/route_trunk_repair_drc.rpt \
-    {M2 0.1 M3 0.1 M4 0.45 M5 0.45} 6
+    {M2 0.1 M3 0.1 M4 0.45 M5 0.45} $wire_margins 6
 }
 
 write_db $build_dir/$::env(TRUNK_OUTPUT)
