@@ -10,10 +10,11 @@ read_db $build_dir/$::env(TRUNK_INPUT)
 source $platform_dir/restrict/clock_rules.tcl
 set_routing_layers -signal M2-M7
 
-# Clearance round the wires of earlier passes: one spacing on M2 and M3
-# (0.036 um pitch) and on M4 and M5 (0.048 um), less than a wire and two
-# spacings.
-set wire_margins {M2 0.05 M3 0.05 M4 0.07 M5 0.07}
+# Clearance round the wires of earlier passes, less than a wire and its
+# two spacings. An obstruction counts as a wide shape, and on M4 and M5 a
+# shape over 0.025 um wide needs 0.072 um of spacing: at 0.07 um the
+# odd-level pass of a trial started with 16,037 spacing violations there.
+set wire_margins {M2 0.05 M3 0.05 M4 0.08 M5 0.08}
 
 # TREE LEVELS
 # Each level parity is routed in a session of its own, so that the
