@@ -14,7 +14,10 @@ set_routing_layers -signal M2-M7
 # two spacings. An obstruction counts as a wide shape, and on M4 and M5 a
 # shape over 0.025 um wide needs 0.072 um of spacing: at 0.07 um the
 # odd-level pass of a trial started with 16,037 spacing violations there.
-set wire_margins {M2 0.05 M3 0.05 M4 0.08 M5 0.08}
+# At 0.08 um it still started with 2,974 on M4 and M5, from the router's
+# min-area patches, which the wire path walk does not return and which
+# reach up to 0.057 um from a via's centre.
+set wire_margins {M2 0.05 M3 0.05 M4 0.12 M5 0.12}
 
 # TREE LEVELS
 # Each level parity is routed in a session of its own, so that the
