@@ -17,26 +17,29 @@ The picture is the routed design of run `full8_c16` (supply nets hidden): the
 transmit banks along the north edge, the receive banks along the south edge,
 both rows against the east edge, and the lanes' logic along the west edge.
 
-**Status: SIGNOFF PASS, and the sign-off command's release run passed, but
-release 1.0 is not signed off: one requirement stays open, trunk clock
-wiring on M6/M7 at 98.03% against all of it.** Run `full8_c16` is one
-`make signoff` of one commit (a6f73d3, RTL ade1057) from an empty build
-folder, in 2 h 52 min, and it gave SIGNOFF PASS. On its build, `signoff
-run signoff/balta_frm.toml --release` then passed at f11b452, which adds
-only records and documents to a6f73d3: `SIGNOFF PASS balta_frm: 30
-passed; not applicable: frozen, antenna, rebuilt, levels`. The open item
-is `clock_trunk_layers` in `signoff/pending`, after three attempts
-(`runs/trunk_loss.rst`); the command's release bars do not judge it, the
-project's conformance check does. The sign-off command passed all 29 groups that
-apply in `make signoff`, lock included: setup +3.7 ps at SS, hold +5.9 ps at FF, register clock pins at
-most 33.8 ps at TT, port skew 28.2 ps against 45.2 ps, the RTL comparison
-proved, DRC and LVS clean (`runs/full8_c16.rst`). Every own check passed
-on the same database: floorplan and scan, SLVT share, clock skew (52.7 ps
-at SS, 38.9 ps at FF against 90 ps), the 60 ps clock-path limit at every
-pin (worst 43.0 ps at SS), scan shift through all 16 chains, the
-four-state reset simulation, the views, and conformance with no leaf
-wiring above M5. The conformance check passes only because the trunk
-figure stands as an open item.
+**Status: SIGNOFF PASS, but release 1.0 is not signed off: one
+requirement stays open, trunk clock wiring on M6/M7 at 98.03% against all
+of it.** Run `full10_c16` is one `make signoff` of one commit (968aaeb, RTL
+ade1057) from an empty build folder, and it gave `SIGNOFF PASS balta_frm:
+29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, with
+the same figures as `full8_c16` (`runs/full10_c16.rst`). It took 4 h 13 min
+because a trial ran beside it; `full8_c16` took 2 h 52 min alone. The
+sign-off command's release run passed on `full8_c16`'s build (f11b452:
+`SIGNOFF PASS balta_frm: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels`) and was not repeated for `full10_c16`. The open item is
+`clock_trunk_layers` in `signoff/pending`, after four attempts
+(`runs/trunk_loss.rst`, `runs/trunk_parity.rst`); the command's release
+bars do not judge it, the project's conformance check does. In both runs
+the command passed all 29 groups that apply, lock included: setup +3.7 ps
+at SS, hold +5.9 ps at FF, register clock pins at most 33.8 ps at TT, port
+skew within its bar, the RTL comparison proved, DRC and LVS clean. Every
+own check passed on the same database: floorplan and scan, SLVT share,
+clock skew (52.7 ps at SS, 38.9 ps at FF against 90 ps), the 60 ps
+clock-path limit at every pin (worst 43.0 ps at SS), scan shift through
+all 16 chains, the four-state reset simulation, the views, and conformance
+with no leaf wiring above M5. The conformance check passes only because
+the trunk figure stands as an open item. The targets below are from
+`full8_c16`; `full10_c16` gave the same figures.
 
 ## Targets and measured results
 
@@ -80,36 +83,26 @@ and 32 carriers, run `synth_first`).
 
 - Trunk wiring above the last buffer level (`clock_trunk_layers`): 98.03%
   of 16,151.2 um on M6/M7 in `full5_c16` and `full8_c16` (318.3 um off),
-  after three attempts: the stock route with the trunk rule (94.90%), the
-  fenced trunk pass of the route stage (98.84% after the pass), and trunk
-  cells spread apart (no gain in a window trial). Of the 318.3 um, 175.4 um
-  are trunk-pass wires through other trunk nets' fence openings where trunk
-  cells stand side by side, and 130.3 um come from the main route's repair
-  of 87 trunk nets that the pass left in violations against the grid
-  (`runs/trunk_loss.rst`, which names two remedies not yet tried).
-- The ECO stops at 0 ps of setup and 1 ps of hold on the flow's
-  extraction, which does not cover the step to sign-off measured in
-  `full8_c16`: on the same worst setup path sign-off reads 5.9 ps less,
-  all of it in where the input budget starts (its reference register's
-  clock at 363.4 ps against 357.5 ps in the ECO's session), and hold at FF
-  1.1 ps less (`runs/full8_c16.rst`). The constraints take the budgets'
-  reference registers when they are read, and the flow reads them with SS
-  and FF loaded together, which picks another register than sign-off's
-  one corner at a time.
+  after the stock route with the trunk rule (94.90%), the fenced trunk pass
+  of the route stage (98.84% after the pass), and trunk cells spread apart
+  (no gain in a window trial). Of the 318.3 um, 175.4 um are trunk-pass
+  wires through other trunk nets' fence openings where trunk cells stand
+  side by side, and 130.3 um come from the main route's repair of 87 trunk
+  nets that the pass left in violations against the grid
+  (`runs/trunk_loss.rst`). A fourth attempt, the pass split by tree-level
+  parity, left 86.1 um off M6/M7 after its two halves (99.49%) but 380 nets
+  in a violation, and its repair pass and the main route after it have not
+  run (`runs/trunk_parity.rst`); the flow keeps the single pass.
+- The flow reads the constraints with SS and FF loaded together, and the
+  port budgets then refer to another register than in sign-off's
+  one-corner sessions: on the worst setup path of `full8_c16` sign-off read
+  5.9 ps less than the ECO, all of it where the input budget starts
+  (`runs/full8_c16.rst`). The cause stays. The ECO now repairs setup to a
+  6 ps floor on its own extraction, which covers that step; in `full10_c16`
+  it read +8.1 ps and needed no setup repair.
 - The ECO's detailed route walks the whole die in its first pass, whatever
   it routes: 9 min 17 s for 8 nets in `full8_c16`, and the leaf mend's pass
   another 9 min 35 s for five leaves.
-- Nets made by the latency balance (`clock_delay_N`), the scan enable tree
-  (`scan_en_tree_N_N`), the SRAM clock chains and the leaf split carry the
-  name of a cell: 2,829 nets in `full5_c16`'s ECO database. OpenSTA then
-  reads their internal SPEF nodes as pins of that cell and drops them
-  (STA-1652, over 1,000 warnings in the route and ECO stages' logs), so the
-  flow's timing of those nets in the route stage and the ECO rests on
-  incomplete parasitics. The final stage renames the nets, and its log,
-  sign-off and the own checks read no such warning; the ECO's figures
-  agreed with sign-off's to 1.1 ps on hold at FF (+7.0 against +5.9 ps).
-  The names should be made apart where the nets are created, which changes
-  the tree stage's output.
 - Design review of the tree plan: rows T1 (port registers against their
   mean; sign-off's port check reads 28.2 ps against 45.2 ps), T2 (the worst
   hold endpoint is a TX bank input whose clock arrives 43 ps after its
@@ -123,20 +116,31 @@ and 32 carriers, run `synth_first`).
   `full3b_c16`'s database, in `full5_c16` (1,398 s) and in `full8_c16`
   (1,214 s), both with `patience = 3` and the side parts of
   `make signoff` on three threads.
-- Mutants that survive the bench change nothing that a port can show, and
-  the set depends on which equivalence proofs end in time. In `full8_c16`
-  three of the control draw survive: 91 (the `frm_arbiter` grant entry,
-  which loads in a cycle in which nothing reads it), 97 (the reset value of
-  a lane's marker count, which is loaded before it is read) and 110 (the
-  receive lookup's `judge_valid` and its two event flags left out of reset:
-  by a reading of the RTL, not a proof, they differ only in the first cycle
-  of a reset, which lasts at least 89 core cycles, and the store's
-  registers that read them are in reset then too). 15
-  (bit 3 of the receive FIFO drop sum, which cannot be reached) was proved
-  equivalent in `full8_c16` and survived in `full5_c16`, where its proof
-  did not end in time; 101 (the `frm_store` pair select) was proved
-  equivalent in both. An assertion on a register would need a bench that
-  reaches inside the design, which sign-off refuses (`runs/bench_closure.rst`).
+- Mutants that survive the sign-off bench change nothing that a port can
+  show, and the set depends on which equivalence proofs end in time. In
+  `full8_c16` three of the control draw survive: 91 (the `frm_arbiter` grant
+  entry, which loads in a cycle in which nothing reads it), 97 (the reset
+  value of a lane's marker count, which is loaded before it is read) and
+  110 (the receive lookup's `judge_valid` and its two event flags left out
+  of reset). The sign-off bench may not reach inside the design, so the own
+  white-box bench (`make own-inside`, `runs/inside_bench.rst`) asserts on
+  those registers: it fails on the patches of mutants 97 and 110 and passes
+  on the RTL. Mutant 91 changes no register value that the design can
+  reach, so no assertion can catch it; the bench asserts the two
+  invariants that make it harmless, and it stays a survivor. The sign-off
+  mutants figures do not count the own bench.
+- From a random start the RTL's own assertion in the receive time base
+  (`receive time base lost the parity of n`) fails before the reset has
+  acted, because the reset synchronizer can start out of reset. The
+  white-box bench turns assertions off until the core reset is first seen
+  (`runs/inside_bench.rst`). The sign-off bench starts from zeros and does
+  not see it.
+- The own wire reading (the conformance check's `wire_shapes` and the
+  flow's `net_shapes`) walks a wire's paths, which do not return the
+  router's min-area patches (`RECT` in the DEF). In `full8_c16`'s final DEF
+  the trunk nets carry 1,256 patches on M6/M7 (51.5 um), 10,678 on M2 to M5
+  within 1 um of a pin and 24 farther out (1.3 um), which moves the trunk
+  figure by under 0.01 points (`runs/trunk_parity.rst`).
 - The kit has no antenna rules, so the antenna checks judge nothing.
 
 ## Running
