@@ -14,11 +14,11 @@ clone. Nothing in the clone was changed while it ran. Against ``full8_c16``
   (e68da81);
 - the ECO's leaf mend extracts through ``extract_file`` (0c62b56).
 
-Two earlier clean runs, of 846eb52 and 3533918 (``full9``), carried the
-trunk pass split by tree-level parity and were stopped before their route
-stage ended, once the trial of that split showed that its odd-level pass
-did not converge (``runs/trunk_parity.rst``). 968aaeb takes the split out
-again.
+Four clean starts of the trunk pass split by tree-level parity
+(``full9``, at 846eb52, 312e14c, 3533918 and 6a4c289) were stopped: the
+first three when the trial of the split (``runs/trunk_parity.rst``) led to
+a change of the passes, the last in its odd-level pass, once the trial
+showed that pass not converging. 968aaeb takes the split out again.
 
 The odd-level pass of that trial ran beside this run, pinned to three
 cores (12 to 14), from 23:58 to 02:50. From 02:11 on the route stage

@@ -10,13 +10,14 @@ read_db $build_dir/$::env(TRUNK_INPUT)
 source $platform_dir/restrict/clock_rules.tcl
 set_routing_layers -signal M2-M7
 
-# Clearance round the wires of earlier passes, less than a wire and its
-# two spacings. An obstruction counts as a wide shape, and on M4 and M5 a
+# Clearance round the wires of earlier passes, meant to be less than a
+# wire and its two spacings. An obstruction counts as a wide shape, and on M4 and M5 a
 # shape over 0.025 um wide needs 0.072 um of spacing: at 0.07 um the
 # odd-level pass of a trial started with 16,037 spacing violations there.
 # At 0.08 um it still started with 2,974 on M4 and M5, from the router's
 # min-area patches, which the wire path walk does not return and which
-# reach up to 0.057 um from a via's centre.
+# reach up to 0.057 um from a via's centre. At 0.12 um a wire with its two
+# spacings just fits beside an earlier wire on M4 and M5.
 set wire_margins {M2 0.05 M3 0.05 M4 0.12 M5 0.12}
 
 # TREE LEVELS

@@ -133,8 +133,8 @@ and 32 carriers, run `synth_first`).
   (`receive time base lost the parity of n`) fails before the reset has
   acted, because the reset synchronizer can start out of reset. The
   white-box bench turns assertions off until the core reset is first seen
-  (`runs/inside_bench.rst`). The sign-off bench starts from zeros and does
-  not see it.
+  (`runs/inside_bench.rst`). The sign-off bench passes, so its start does
+  not reach that state; how it initializes was not checked.
 - The own wire reading (the conformance check's `wire_shapes` and the
   flow's `net_shapes`) walks a wire's paths, which do not return the
   router's min-area patches (`RECT` in the DEF). In `full8_c16`'s final DEF
