@@ -136,7 +136,7 @@ $(BUILD)/6_grt.odb: $(STAMPS)/global_route.sum
 	$(TIMED) global_route $(OPENROAD) -log $(LOGS)/global_route.log flow/stages/global_route.tcl
 
 $(STAMPS)/route.sum: $(BUILD)/6_grt.odb FORCE
-	$(call stamp,$(BUILD)/6_grt.odb $(STAMPS)/platform.done flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/extract.tcl flow/scripts/clock_trunk_route.tcl flow/scripts/clock_trunk_session.tcl flow/stages/route.tcl,)
+	$(call stamp,$(BUILD)/6_grt.odb $(STAMPS)/platform.done flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/extract.tcl flow/scripts/clock_trunk_route.tcl flow/scripts/clock_trunk_session.tcl flow/scripts/eco_route.tcl flow/stages/route.tcl,)
 
 $(BUILD)/6_route.odb: $(STAMPS)/route.sum
 	rm -f $@

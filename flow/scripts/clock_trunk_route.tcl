@@ -18,6 +18,52 @@ proc trunk_route_nets {} {
   return $nets
 }
 
+proc trunk_nets_routed {} {
+  set nets {}
+  foreach net [clock_nets] {
+    if {[$net getWire] ne "NULL" && ![clock_net_is_leaf $net]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Tree level of a clock net, in cells from its clock port
+proc clock_net_level {net} {
+  global clock_net_levels
+  set name [$net getName]
+  if {[info exists clock_net_levels($name)]} {
+    return $clock_net_levels($name)
+  }
+  set level 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach input [[$iterm getInst] getITerms] {
+      set source [$input getNet]
+      if {[$input isInputSignal] && $source ne "NULL" && [$source getSigType] eq "CLOCK"} {
+        set level [expr {max($level, [clock_net_level $source] + 1)}]
+      }
+    }
+  }
+  set clock_net_levels($name) $level
+  return $level
+}
+
+# A cell's input and output stand on nets of neighbouring levels, so with
+# one parity routed at a time the openings at its two pins are never open
+# together.
+proc trunk_nets_of_parity {parity} {
+  set nets {}
+  foreach net [trunk_route_nets] {
+    if {[clock_net_level $net] % 2 == $parity} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 proc hold_guides {nets} {
   set held {}
   foreach net $nets {
@@ -110,6 +156,30 @@ proc pin_windows {nets margin} {
   return $windows
 }
 
+# Windows round the shapes on one layer of trunk nets routed by an earlier
+# pass. Under the fence those wires broke its spacing where nobody could
+# mend them: the odd-level pass of a trial started with 18,917 violations
+# and stayed there. A window reaches beyond the shape by the lateral margin
+# across the layer's direction and by the end margin along it.
+proc routed_wire_windows {nets layer_name lateral end} {
+  set vertical [expr {[[[ord::get_db_tech] findLayer $layer_name] getDirection] eq "VERTICAL"}]
+  set dx [expr {$vertical ? $lateral : $end}]
+  set dy [expr {$vertical ? $end : $lateral}]
+  set windows {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [lindex [net_shapes $net] 1] {
+      lassign $shape piece layer x1 y1 x2 y2
+      if {$layer eq $layer_name} {
+        lappend windows [list [expr {$x1 - $dx}] [expr {$y1 - $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]]
+      }
+    }
+  }
+  return $windows
+}
+
 # Trunk nets named in a violation of the router's report. Every violation
 # must name its nets, or a trunk net in it would lose its guides unrepaired.
 proc nets_in_violations {drc_report nets} {
@@ -141,16 +211,21 @@ proc nets_in_violations {drc_report nets} {
   return [dict values $found]
 }
 
-# Routes the trunk nets alone and leaves them routed without guides. Every
-# other net keeps its guides and no wire. The pass stops after a few
-# iterations, and a trunk net still in a violation then keeps its guides, so
-# that the main route repairs it, at the risk of a step off M6/M7 there.
-proc route_clock_trunk {drc_report margins_um end_iteration} {
+# Routes the given trunk nets alone and leaves them routed without guides.
+# Every other net keeps its guides. The pass stops after a few iterations,
+# and a trunk net still in a violation then keeps its guides, so that a
+# later pass or the main route repairs it.
+proc route_clock_trunk {trunk name drc_report margins_um wire_margins_um end_iteration} {
   set block [ord::get_db_block]
-  set trunk [trunk_route_nets]
   set in_trunk {}
   foreach net $trunk {
     dict set in_trunk $net 1
+  }
+  set routed {}
+  foreach net [trunk_nets_routed] {
+    if {![dict exists $in_trunk $net]} {
+      lappend routed $net
+    }
   }
   set other {}
   foreach net [$block getNets] {
@@ -162,25 +237,32 @@ proc route_clock_trunk {drc_report margins_um end_iteration} {
 
   # M2 TO M5 FENCE
   set fence {}
-  dict for {name margin_um} $margins_um {
-    set layer [[ord::get_db_tech] findLayer $name]
-    foreach rect [die_less_windows [pin_windows $trunk [ord::microns_to_dbu $margin_um]]] {
+  dict for {layer_name margin_um} $margins_um {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set windows [pin_windows $trunk [ord::microns_to_dbu $margin_um]]
+    lassign [dict get $wire_margins_um $layer_name] lateral end
+    lappend windows {*}[routed_wire_windows $routed $layer_name \
+      [ord::microns_to_dbu $lateral] [ord::microns_to_dbu $end]]
+    foreach rect [die_less_windows $windows] {
       lappend fence [odb::dbObstruction_create $block $layer {*}$rect]
     }
   }
-  utl::report "Clock trunk pass: [llength $trunk] nets, [llength $fence] fence obstructions"
+  utl::report "Clock trunk pass $name: [llength $trunk] nets, [llength $fence] fence obstructions"
 
   detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
   set violations [drt::detailed_route_num_drvs]
   if {$violations > 0 && ![file exists $drc_report]} {
-    utl::error FLW 243 "$violations violations after the trunk pass and no report $drc_report"
+    utl::error FLW 243 "$violations violations after trunk pass $name and no report $drc_report"
   }
 
   foreach obstruction $fence {
     odb::dbObstruction_destroy $obstruction
   }
   restore_guides $held
-  set repaired [nets_in_violations $drc_report $trunk]
+  set repaired {}
+  if {$violations > 0} {
+    set repaired [nets_in_violations $drc_report $trunk]
+  }
   foreach net $repaired {
     dict unset in_trunk $net
   }
@@ -191,11 +273,11 @@ proc route_clock_trunk {drc_report margins_um end_iteration} {
       incr unrouted
     }
   }
-  utl::report "figure route_trunk drc_violations $violations"
-  utl::report "figure route_trunk unrouted_nets $unrouted"
-  utl::report "figure route_trunk nets_left_to_main_route [llength $repaired]"
+  utl::report "figure $name drc_violations $violations"
+  utl::report "figure $name unrouted_nets $unrouted"
+  utl::report "figure $name nets_left [llength $repaired]"
   if {$unrouted > 0} {
-    utl::error FLW 241 "$unrouted clock trunk nets left unrouted by the trunk pass"
+    utl::error FLW 241 "$unrouted clock trunk nets left unrouted by trunk pass $name"
   }
   return $violations
 }

@@ -7,13 +7,20 @@ set_thread_count $::route_threads
 
 # CLOCK TRUNK
 # The trunk nets are routed first, alone and fenced off M2 to M5 away from
-# their pins, in a session of their own. The router keeps the design that it
+# their pins, in three sessions of their own (even tree levels, odd levels,
+# and the repair of what those two left). The router keeps the design that it
 # read at its first call in a session and does not see an obstruction made
 # or removed later. In trials a fence made after pin_access was ignored, and
 # a main route in the fence's session ran several times slower than in a
 # fresh one after the fence had gone.
-exec openroad -no_init -no_splash -exit -threads $::route_threads -log $build_dir/logs/route_trunk.log \
-  flow/scripts/clock_trunk_session.tcl >@ stdout 2>@ stderr
+foreach {pass input output} {even 6_grt.odb 6_trunk_even.odb odd 6_trunk_even.odb 6_trunk_odd.odb
+    repair 6_trunk_odd.odb 6_trunk.odb} {
+  set ::env(TRUNK_PASS) $pass
+  set ::env(TRUNK_INPUT) $input
+  set ::env(TRUNK_OUTPUT) $output
+  exec openroad -no_init -no_splash -exit -threads $::route_threads -log $build_dir/logs/route_trunk_$pass.log \
+    flow/scripts/clock_trunk_session.tcl >@ stdout 2>@ stderr
+}
 
 read_db $build_dir/6_trunk.odb
 set ::clock_tree_built 1
