@@ -118,9 +118,89 @@ After both passes (``6_trunk_odd.odb``, measured as above):
 The odd nets carry 58.4 um of the 86.1 um, against 80.7 um on the same nets
 in the single pass. The split halves what the passes leave off M6/M7, but
 it leaves more than twice as many nets in a violation, and in the single
-pass those nets' repair in the main route cost 130.3 um. The repair pass
-that was meant to take them first has not run, so the split's final figure
-is not known.
+pass those nets' repair in the main route cost 130.3 um.
+
+``runs/trials/trunk_neighbours.tcl`` read ``6_trunk_odd.odb`` with the
+table of ``trunk_loss.tcl``, and for every segment over 0.4 um off M6/M7
+looked for a wire of a net of the other level parity on the next track::
+
+   parity 0: 22.6 um in segments over 0.4 um, 8.2 um beside a wire of the other parity
+   parity 1: 52.4 um in segments over 0.4 um, 21.2 um beside a wire of the other parity
+
+So 21.2 um of the odd nets' long segments run 0.024 um from an even net's
+wire, for example ``clknet_leaf_69_clk`` (1.4 um on M5) and
+``clknet_0_u_tx/u_txq/g_row[12].row_clk_clone_3`` (2.6 um on M5). Such a
+track lies inside the 0.12 um window round the even wire, which leaves
+just enough room for one wire and its spacings.
+
+Repair pass
+-----------
+
+The repair pass (``TRUNK_PASS=repair`` on ``6_trunk_odd.odb``) took the 380
+nets still in a violation, removed their wires and routed them again
+alone, with openings of 0.45 um on M4 and M5 round their own pins and the
+same 0.12 um windows round every other trunk wire. It ran alone on twelve
+threads from 04:23 to 05:11 (about 48 minutes, database reading included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 848
+     - 119
+     - 67
+     - 60
+     - 60
+     - 4
+     - 4
+
+The four left are M4 and M5 spacing between earlier passes' wires and the
+fence, at M4 ends 0.052 um long, so no trunk net went on to the main route
+(``figure route_trunk_repair nets_left 0``). Measured as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - on M6/M7 (um)
+     - off M6/M7 (um)
+     - share on M6/M7
+     - nets left in a violation
+   * - ``full8_c16``'s trunk pass
+     - 16,018.1
+     - 188.3
+     - 98.84%
+     - 176
+   * - ``full8_c16``, final
+     - 15,832.9
+     - 318.3
+     - 98.03%
+     - 
+   * - even, odd and repair passes
+     - 16,571.0
+     - 110.4
+     - 99.34%
+     - 0
+
+The repair added 24.3 um off M6/M7 to the 86.1 um of the two passes, on 103
+nets in all. With no trunk net left, the main route should keep the trunk
+wires as they are, as it kept those of the 1,823 clean nets in
+``full8_c16`` (``runs/trunk_loss.rst``), but the main route and the final
+figure were not run in this trial.
+
+The flow takes the split back (83bbe58) with the repair pass, and with the
+windows on M4 and M5 made 0.1 um across the track and 0.17 um along it.
+Across, no wire then fits on the next track. Along, the patches in
+``full8_c16``'s final DEF reach up to 0.092 um from their via on M4 and
+0.080 um on M5. That setting was not tried in this trial.
 
 The same walk is the conformance check's wire reading, so the check leaves
 the patches out too. In ``full8_c16``'s final DEF the trunk nets have 1,256
@@ -132,8 +212,9 @@ check.
 Not measured
 ------------
 
-- The repair pass, the main route after the split passes, and the final
-  trunk figure. The databases of the trial stay in the build cache
-  (``trunk9``), so the next trial can start from ``6_trunk_odd.odb``.
-- The passes on twelve threads alone; the times above were taken beside
-  other runs and do not compare with a run's stage times.
+- The main route after the repair pass, and the final trunk figure of the
+  trial.
+- The windows of 0.1 um across and 0.17 um along on M4 and M5, which run
+  ``full11_c16`` is the first to use.
+- The passes on twelve threads alone, except the repair pass; the times of
+  the even and odd passes were taken beside other runs.
