@@ -39,3 +39,5 @@ full8_c16,ade1057 (flow a6f73d3),ECO and leaf mend,0.0096,0.0,0.0070,,0,
 full8_c16,ade1057 (flow a6f73d3),sign-off (SIGNOFF PASS),0.003703,0.0,0.005913,,0,
 full10_c16,ade1057 (flow 968aaeb),ECO and leaf mend,0.0081,0.0,0.0059,,0,
 full10_c16,ade1057 (flow 968aaeb),sign-off (SIGNOFF PASS),0.003703,0.0,0.005913,,0,
+full11_c16,ade1057 (flow 83bbe58),ECO and leaf mend,0.0066,0.0,0.0067,,0,
+full11_c16,ade1057 (flow 83bbe58),sign-off (SIGNOFF PASS),0.002386,0.0,0.006735,,0,

@@ -11,42 +11,39 @@ slot table, weights, delays and address map and reads back the status
 counters. The block is one flat level, `balta_frm`, on ASAP7 at 1.10592 GHz
 (904 ps), with full scan and clock gating, built for `NUM_CARRIERS` = 16.
 
-<img src="runs/full8_c16_route.png" width="150" alt="routed layout">
+<img src="runs/full11_c16_route.png" width="150" alt="routed layout">
 
-The picture is the routed design of run `full8_c16` (supply nets hidden): the
+The picture is the routed design of run `full11_c16` (supply nets hidden): the
 transmit banks along the north edge, the receive banks along the south edge,
 both rows against the east edge, and the lanes' logic along the west edge.
 
 **Status: SIGNOFF PASS, but release 1.0 is not signed off: one
-requirement stays open, trunk clock wiring on M6/M7 at 98.03% against all
-of it.** Run `full10_c16` is one `make signoff` of one commit (968aaeb, RTL
-ade1057) from an empty build folder, and it gave `SIGNOFF PASS balta_frm:
-29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, with
-the same figures as `full8_c16` (`runs/full10_c16.rst`). It took 4 h 13 min
-because a trial ran beside it; `full8_c16` took 2 h 52 min alone. The
-sign-off command's release run passed on `full8_c16`'s build (f11b452:
-`SIGNOFF PASS balta_frm: 30 passed; not applicable: frozen, antenna,
-rebuilt, levels`) and was not repeated for `full10_c16`. The open item is
-`clock_trunk_layers` in `signoff/pending`, after four attempts
-(`runs/trunk_loss.rst`, `runs/trunk_parity.rst`); the command's release
-bars do not judge it, the project's conformance check does. In both runs
-the command passed all 29 groups that apply, lock included: setup +3.7 ps
-at SS, hold +5.9 ps at FF, register clock pins at most 33.8 ps at TT, port
-skew within its bar, the RTL comparison proved, DRC and LVS clean. Every
-own check passed on the same database: floorplan and scan, SLVT share,
-clock skew (52.7 ps at SS, 38.9 ps at FF against 90 ps), the 60 ps
-clock-path limit at every pin (worst 43.0 ps at SS), scan shift through
-all 16 chains, the four-state reset simulation, the views, and conformance
-with no leaf wiring above M5. The conformance check passes only because
-the trunk figure stands as an open item. The targets below are from
-`full8_c16`; `full10_c16` gave the same figures.
+requirement stays open, trunk clock wiring on M6/M7 at 99.38% against all
+of it.** Run `full11_c16` (`runs/full11_c16.rst`) is one `make signoff` of
+83bbe58 (RTL ade1057) in a fresh clone, with the stages up to global route
+taken from `full10_c16`'s build by their content stamps. It gave `SIGNOFF
+PASS balta_frm: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, record`, with setup +2.4 ps at SS and hold +6.7 ps at FF. Its
+route stage splits the trunk pass by tree-level parity and repairs what
+the two passes leave, which took the trunk figure from 98.03% (318.3 um
+off M6/M7 in `full8_c16` and `full10_c16`) to 99.38% (103.8 um off). The
+last run from an empty build folder is `full10_c16` (968aaeb, the single
+trunk pass, `runs/full10_c16.rst`). The sign-off command's release run
+passed on `full8_c16`'s build (f11b452) and was not repeated for
+`full10_c16` or `full11_c16`. The open item is `clock_trunk_layers` in
+`signoff/pending`, after five attempts (`runs/trunk_loss.rst`,
+`runs/trunk_parity.rst`, `runs/trunk_openings.rst`). The command's release
+bars do not judge it, the project's conformance check does. Every own check
+passed on `full11_c16`'s final database. The targets below are from
+`full8_c16` except where a row names `full11_c16`; the integration notes
+and the conformance report still give `full8_c16`'s figures.
 
 ## Targets and measured results
 
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack +3.7 ps at SS, +153.5 at TT, +228.5 at FF in func | `full8_c16`, ade1057 (flow a6f73d3), make signoff |
-| hold | slack >= 0 | met: +5.9 ps at FF, +16.2 at TT, +24.4 at SS, in both modes | `full8_c16`, make signoff |
+| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack +2.4 ps at SS, +154.1 at TT, +227.3 at FF in func (`full8_c16`: +3.7, +153.5, +228.5) | `full11_c16`, ade1057 (flow 83bbe58), make signoff |
+| hold | slack >= 0 | met: +6.7 ps at FF, +15.6 at TT, +20.5 at SS, in both modes (`full8_c16`: +5.9, +16.2, +24.4) | `full11_c16`, make signoff |
 | register clock-pin slew at TT | <= 60 ps | met: worst 33.8 ps, 0 of 17,778 pins over | `full8_c16`, make signoff |
 | port skew at port registers | as locked | core clock 28.2 ps at SS (at most 45.2 ps), passes at every corner in both modes | `full8_c16`, make signoff |
 | clock skew per clock, mode and corner | 90 ps (specification) | met: core clock 52.7 ps at SS and 38.9 ps at FF, ring clock 52.4 and 37.1 ps, both modes | `full8_c16`, own check |
@@ -63,7 +60,7 @@ the trunk figure stands as an open item. The targets below are from
 | bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | `full8_c16`; in CI through `make test` |
 | SLVT share | <= 28% of instances | 5.43% of 891,153 instances (9.63% of logic cells) | `full8_c16`, own check |
 | static IR drop | <= 2% per rail | 0.96% on VDD (6.71 mV), 0.80% on VSS, workload at the 20 ns ring clock | `full8_c16`, make signoff |
-| clock wiring above the last stage on M6/M7 | all | 98.03% of 16,151.2 um (open, `clock_trunk_layers`) | `full8_c16`, own check |
+| clock wiring above the last stage on M6/M7 | all | 99.38% of 16,696.1 um, 103.8 um off (open, `clock_trunk_layers`); 98.03% in `full8_c16` | `full11_c16`, own check |
 | leaf clock wiring outside M2 to M5 | 0 um | met: 0.0 um on 2,217 leaf nets, after the ECO's leaf mend took five leaves from 9.95 um to 0 | `full8_c16`, own check |
 | block shapes on reserved M6/M7 tracks | 0 | 0 on 1,887 tracks | `full8_c16`, own check |
 | padding on cells with five or more signal pins | every instance | 25,347 of 25,347 | `full8_c16`, own check |
@@ -81,18 +78,18 @@ and 32 carriers, run `synth_first`).
 
 ## Open items
 
-- Trunk wiring above the last buffer level (`clock_trunk_layers`): 98.03%
-  of 16,151.2 um on M6/M7 in `full5_c16` and `full8_c16` (318.3 um off),
-  after the stock route with the trunk rule (94.90%), the fenced trunk pass
-  of the route stage (98.84% after the pass), and trunk cells spread apart
-  (no gain in a window trial). Of the 318.3 um, 175.4 um are trunk-pass
-  wires through other trunk nets' fence openings where trunk cells stand
-  side by side, and 130.3 um come from the main route's repair of 87 trunk
-  nets that the pass left in violations against the grid
-  (`runs/trunk_loss.rst`). A fourth attempt, the pass split by tree-level
-  parity, left 86.1 um off M6/M7 after its two halves (99.49%) but 380 nets
-  in a violation, and its repair pass and the main route after it have not
-  run (`runs/trunk_parity.rst`); the flow keeps the single pass.
+- Trunk wiring above the last buffer level (`clock_trunk_layers`): 99.38%
+  of 16,696.1 um on M6/M7 in `full11_c16` (103.8 um off), after the stock
+  route with the trunk rule (94.90%), the single fenced trunk pass (98.03%),
+  trunk cells spread apart (no gain in a window trial), the pass split by
+  tree-level parity with a repair pass, which the flow now keeps, and
+  overlapping openings split by thin obstructions (did not converge in a
+  trial). After the parity passes every trunk segment over 0.4 um off
+  M6/M7 crosses another net's opening of the same pass, mostly in columns of
+  clock gates and their root buffers whose M5 openings join across rows
+  (`runs/trunk_openings.rst`). Keeping every pair of nets' openings apart
+  would take five to nine passes. The split lengthened the route stage to
+  3 h 15 min in `full11_c16`.
 - The flow reads the constraints with SS and FF loaded together, and the
   port budgets then refer to another register than in sign-off's
   one-corner sessions: on the worst setup path of `full8_c16` sign-off read
@@ -169,7 +166,9 @@ also renews `runs/signoff.csv`. In run `full8_c16`, with nothing else on
 the 15 cores, the stages took 2 h 15 min to the GDS: 5 min to placement,
 9 for the tree, 8 for global routing, 75 for the trunk pass and detailed
 routing, 31 for the ECO with its leaf mend and 6 for the final stage and
-GDS; the whole `make signoff` took 2 h 52 min. The
+GDS; the whole `make signoff` took 2 h 52 min. That was with the single
+trunk pass. The split trunk passes of `full11_c16` took the route stage to
+3 h 15 min (11,705 s, beside two trials on three cores). The
 sign-off command then runs on eight cores, with the own checks, the
 picture and the views beside it on three threads each. The block is one flat level, so the command's timing is
 already flat and no separate flat-timing script is needed. The own checks, each also a
