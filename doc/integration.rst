@@ -14,8 +14,10 @@ signoff`` of commit a6f73d3 (RTL ade1057) from an empty build folder.
 The sign-off command's release run (``--release``) passed on that build
 at commit f11b452, which adds only records and documents to a6f73d3, but
 release 1.0 is not signed off while one requirement stays open: trunk
-clock wiring on M6/M7 is 98.03% against all of it (see Open items). Each
-table names its run. The figures are ``full8_c16``'s,
+clock wiring on M6/M7 is 99.38% against all of it in run ``full11_c16``
+(see Open items). ``full11_c16`` also passed the sign-off command, with
+setup +2.4 ps at SS and hold +6.7 ps at FF, but the tables below were not
+yet brought to it. Each table names its run. The figures are ``full8_c16``'s,
 pin positions included, except the ports without a constrained path in
 ``shift`` and the Liberty models' margins against sign-off, which come
 from run ``full2`` and its record. Figures that rest on the SRAM models are
@@ -515,12 +517,11 @@ each with the run that measured it. The clock-layer item is also in the
 Balta-FRM rule conformance.
 
 - Clock wiring above the last buffer level off M6/M7
-  (``clock_trunk_layers``): 318.3 of 16,151.2 um (98.03% on M6/M7) in
-  ``full8_c16``, after three attempts. The route stage routes the trunk
-  first in a fenced pass of its own (98.84% after it); what stays off runs
-  through the pass's openings round neighbouring trunk cells' pins, or came
-  in the main route's repair of trunk nets that the pass left in a
-  violation against the grid.
+  (``clock_trunk_layers``): 103.8 of 16,696.1 um (99.38% on M6/M7) in
+  ``full11_c16``, after five attempts (318.3 um, 98.03%, in ``full8_c16``).
+  The route stage routes the trunk first, in fenced passes of its own for
+  even and odd tree levels and a repair pass. What stays off runs through
+  the openings of neighbouring trunk pins of the same pass.
 - The worst hold endpoint at FF (+5.9 ps) is a TX bank data input, whose
   clock pin arrives 43.3 ps after the launching register's.
 - Three mutants survive the testbench in ``full8_c16``. None changes

@@ -18,8 +18,8 @@ set_routing_layers -signal M2-M7
 # reach up to 0.092 um along the track from a via's centre (M4 in run
 # full8_c16's final DEF), so the end clearance is 0.17 um. Across, 0.1 um
 # leaves no room for a wire on the next track: at 0.12 um all round,
-# odd-level wires of a trial ran there beside the even ones for up to
-# 1.9 um on M4 and M5.
+# odd-level wires of a trial ran there beside the even ones for 21.2 um,
+# up to 2.6 um at a time, on M4 and M5.
 set wire_margins {M2 {0.05 0.05} M3 {0.05 0.05} M4 {0.1 0.17} M5 {0.1 0.17}}
 
 # TREE LEVELS
