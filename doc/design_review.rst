@@ -239,7 +239,8 @@ of counted cells, and with four signal pins they need no padding.
        port check on ``full5_c16``'s final database reads 28.2 ps at SS
        against 45.2 ps (612 port registers, worst
        ``u_tx/u_builder/hold_base[7]``), 24.0 at TT and 22.1 at FF, and the
-       same in ``full8_c16``. The own clock-skew check does not report
+       same in ``full8_c16``. In ``full11_c16`` it reads 28.8, 24.9 and
+       22.9 ps (worst ``u_tx/u_builder/txs_ready``). The own clock-skew check does not report
        distance from the mean. In ``full8_c16`` the flow's sessions, which
        read the constraints with SS and FF loaded, took another reference
        register for the port budgets than sign-off's SS session, and read
@@ -475,8 +476,12 @@ of counted cells, and with four signal pins they need no padding.
        and M6, and the main route's repair of them took 130.3 um off
        M6/M7; 175.4 um more are pass wires through the openings of
        neighbouring trunk cells' pins, on nets such as balance chains
-       whose pins stand within 5 um. The plan still gives no trunk wire
-       demand against the free double-spaced capacity
+       whose pins stand within 5 um. With the trunk pass split by tree-level
+       parity and a repair pass, ``full11_c16`` has 99.38% on M6/M7
+       (103.8 um off), and what is left runs through the openings of
+       neighbouring pins of the same pass (runs/trunk_openings.rst). The
+       plan still gives no trunk wire demand against the free
+       double-spaced capacity
    * - T11
      - Twin buffers for ungated leaves that cross a bank or reach beyond 60
        um are added at the start of global routing, after the balance has

@@ -477,16 +477,23 @@ clock skew and 43.6 ps of ring clock skew at SS. No register or SRAM clock
 pin is over the clock-path limit at any corner, and 8 gate and buffer
 inputs on one leaf of the gate tree are over it at SS, by up to 2.5 ps.
 Routed, with every tree buffer that drives a gate made a BUFx12f and the
-scan chains taken leaf by leaf, in run ``full8_c16``: 52.7 ps of core clock
-skew at SS and 38.9 ps at FF, 52.4 and 37.1 ps for the ring clock, the
-worst clock-network pin at 43.0 ps at SS, and 1,989 hold buffers from the
+scan chains taken leaf by leaf, in run ``full11_c16``: 52.5 ps of core clock
+skew at SS and 39.6 ps at FF, 53.0 and 37.4 ps for the ring clock, the
+worst clock-network pin at 45.2 ps at SS, and 1,989 hold buffers from the
 tree stage's repair (4,691 endpoints under its 15 ps margin).
 
 The route stage routes the trunk first, alone, with M2 to M5 fenced off
 except close round the trunk pins, and the main route then routes round
-it. After its last round the ECO routes again, alone and held to M2 to
-M5, every leaf that the detailed router took above M5 (five leaves and
-9.95 um in run ``full8_c16``, none left).
+it. The trunk is routed in two passes, nets of even tree level and then of
+odd level, so that the openings at a cell's input and output pins are
+never open together. The wires of the first pass stand in the second
+pass's fence with a clearance round them. A third pass routes again, alone
+and with wider openings, every trunk net that the two passes left in a
+violation. In run ``full11_c16`` 99.38% of the trunk wiring lies on M6/M7
+(103.8 um off, against 318.3 um with one pass in ``full8_c16``). After its
+last round the ECO routes again, alone and held to M2 to M5, every leaf
+that the detailed router took above M5 (eight leaves and 15.28 um in run
+``full11_c16``, none left).
 
 Clock-path transition limit
 """""""""""""""""""""""""""

@@ -130,11 +130,31 @@ The trunk figure went from 98.03% (318.3 um off) to 99.38% (103.8 um off).
 It stays the open row ``clock_trunk_layers``. The setup margin at SS fell
 from 3.7 to 2.4 ps.
 
+Release run
+-----------
+
+After the run record, the conformance report and the integration notes'
+first changes were committed (240434f, which changes no flow step's
+behaviour against 83bbe58, only a comment in the trunk session), the clone
+was moved to 240434f, and ``signoff run signoff/balta_frm.toml --release
+--out build/signoff/release -j 8`` ran on the same build from 10:46:32 to
+11:37:23 (3,051 s)::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS balta_frm: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its ``report.json`` carries ``"release": true``. The timing, power, IR and
+wiring figures equal the run's own sign-off. The mutants figure over all
+modules read 96.7% there against 100% in the run, because mutant 15 (the
+receive FIFO drop sum, bit 3) survived this time; the control figure is
+85.0% in both, with survivors 91, 97 and 101. The release bars do not judge
+the project's conformance figures, so release 1.0 is not signed off while
+``clock_trunk_layers`` stays open.
+
 Not run
 -------
 
 - The stages up to global route, which came from ``full10_c16``'s build.
   So this is not a run from an empty build folder.
-- ``signoff run signoff/balta_frm.toml --release`` on this build.
 - The integration notes and the conformance report still give
   ``full8_c16``'s figures.

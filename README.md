@@ -17,57 +17,58 @@ The picture is the routed design of run `full11_c16` (supply nets hidden): the
 transmit banks along the north edge, the receive banks along the south edge,
 both rows against the east edge, and the lanes' logic along the west edge.
 
-**Status: SIGNOFF PASS, but release 1.0 is not signed off: one
-requirement stays open, trunk clock wiring on M6/M7 at 99.38% against all
-of it.** Run `full11_c16` (`runs/full11_c16.rst`) is one `make signoff` of
-83bbe58 (RTL ade1057) in a fresh clone, with the stages up to global route
-taken from `full10_c16`'s build by their content stamps. It gave `SIGNOFF
-PASS balta_frm: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, record`, with setup +2.4 ps at SS and hold +6.7 ps at FF. Its
-route stage splits the trunk pass by tree-level parity and repairs what
-the two passes leave, which took the trunk figure from 98.03% (318.3 um
-off M6/M7 in `full8_c16` and `full10_c16`) to 99.38% (103.8 um off). The
-last run from an empty build folder is `full10_c16` (968aaeb, the single
-trunk pass, `runs/full10_c16.rst`). The sign-off command's release run
-passed on `full8_c16`'s build (f11b452) and was not repeated for
-`full10_c16` or `full11_c16`. The open item is `clock_trunk_layers` in
+**Status: SIGNOFF PASS, and the sign-off command's release run passed, but
+release 1.0 is not signed off: one requirement stays open, trunk clock
+wiring on M6/M7 at 99.38% against all of it.** Run `full11_c16`
+(`runs/full11_c16.rst`) is one `make signoff` of 83bbe58 (RTL ade1057) in a
+fresh clone, with the stages up to global route taken from `full10_c16`'s
+build by their content stamps. It gave `SIGNOFF PASS balta_frm: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, record`, with setup
++2.4 ps at SS and hold +6.7 ps at FF. `signoff run signoff/balta_frm.toml
+--release` then passed on the same build at 240434f, which changes no flow
+step's behaviour: `SIGNOFF PASS balta_frm: 30 passed; not applicable:
+frozen, antenna, rebuilt, levels`. The route stage splits the trunk pass by
+tree-level parity and repairs what the two passes leave, which took the
+trunk figure from 98.03% (318.3 um off M6/M7 in `full8_c16` and
+`full10_c16`) to 99.38% (103.8 um off). The last run from an empty build
+folder is `full10_c16` (968aaeb, the single trunk pass,
+`runs/full10_c16.rst`). The open item is `clock_trunk_layers` in
 `signoff/pending`, after five attempts (`runs/trunk_loss.rst`,
 `runs/trunk_parity.rst`, `runs/trunk_openings.rst`). The command's release
 bars do not judge it, the project's conformance check does. Every own check
-passed on `full11_c16`'s final database. The targets below are from
-`full8_c16` except where a row names `full11_c16`; the integration notes
-and the conformance report still give `full8_c16`'s figures.
+passed on `full11_c16`'s final database, and the targets below give its
+figures.
 
 ## Targets and measured results
 
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack +2.4 ps at SS, +154.1 at TT, +227.3 at FF in func (`full8_c16`: +3.7, +153.5, +228.5) | `full11_c16`, ade1057 (flow 83bbe58), make signoff |
-| hold | slack >= 0 | met: +6.7 ps at FF, +15.6 at TT, +20.5 at SS, in both modes (`full8_c16`: +5.9, +16.2, +24.4) | `full11_c16`, make signoff |
-| register clock-pin slew at TT | <= 60 ps | met: worst 33.8 ps, 0 of 17,778 pins over | `full8_c16`, make signoff |
-| port skew at port registers | as locked | core clock 28.2 ps at SS (at most 45.2 ps), passes at every corner in both modes | `full8_c16`, make signoff |
-| clock skew per clock, mode and corner | 90 ps (specification) | met: core clock 52.7 ps at SS and 38.9 ps at FF, ring clock 52.4 and 37.1 ps, both modes | `full8_c16`, own check |
-| clock-path transition limit | 60 ps at every clock-network pin | met: worst 43.0 ps at SS, 33.8 at TT, 30.2 at FF, 0 of 23,260 pins over, both modes | `full8_c16`, own check |
-| ring clock | 20 ns | met in func | `full8_c16` |
-| scan shift | 5 ns | met: setup +741.1 ps at SS, hold +5.9 ps at FF in shift | `full8_c16`, make signoff |
-| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full8_c16` |
-| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full8_c16`; `tb/carrier_capacity.py` |
-| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full8_c16`; `tb/carrier_capacity.py` |
-| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full8_c16` |
-| bench, gate simulation, mutants, coverage | pass | pass: 16 of 16 bench items, 24 of 24 gate-level runs (synthesized and final netlists), mutants (100%, 85.0% in control) and coverage | `full8_c16` |
-| equivalence, crossings, LVS, DRC | pass | pass (DRC on 113 of the die's 561 windows, as the command draws them) | `full8_c16` |
-| RTL comparison | pass | pass: 288 of 288 outputs, 17,784 of 17,787 registers proved, 3 on 20,000 random cycles | `full8_c16` |
-| bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | `full8_c16`; in CI through `make test` |
-| SLVT share | <= 28% of instances | 5.43% of 891,153 instances (9.63% of logic cells) | `full8_c16`, own check |
-| static IR drop | <= 2% per rail | 0.96% on VDD (6.71 mV), 0.80% on VSS, workload at the 20 ns ring clock | `full8_c16`, make signoff |
-| clock wiring above the last stage on M6/M7 | all | 99.38% of 16,696.1 um, 103.8 um off (open, `clock_trunk_layers`); 98.03% in `full8_c16` | `full11_c16`, own check |
-| leaf clock wiring outside M2 to M5 | 0 um | met: 0.0 um on 2,217 leaf nets, after the ECO's leaf mend took five leaves from 9.95 um to 0 | `full8_c16`, own check |
-| block shapes on reserved M6/M7 tracks | 0 | 0 on 1,887 tracks | `full8_c16`, own check |
-| padding on cells with five or more signal pins | every instance | 25,347 of 25,347 | `full8_c16`, own check |
-| starting utilization | 48% | 47.69% (die 160.92 x 321.84 um, 51,790 um2; core 156.60 x 317.52 um) | `full8_c16`, own check |
+| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack +2.4 ps at SS, +154.1 at TT, +227.3 at FF in func | `full11_c16`, ade1057 (flow 83bbe58), make signoff |
+| hold | slack >= 0 | met: +6.7 ps at FF, +15.6 at TT, +20.5 at SS, in both modes | `full11_c16`, make signoff |
+| register clock-pin slew at TT | <= 60 ps | met: worst 33.0 ps, 0 of 17,778 pins over | `full11_c16`, make signoff |
+| port skew at port registers | as locked | core clock 28.8 ps at SS (at most 45.2 ps), passes at every corner in both modes | `full11_c16`, make signoff |
+| clock skew per clock, mode and corner | 90 ps (specification) | met: core clock 52.5 ps at SS and 39.6 ps at FF, ring clock 53.0 and 37.4 ps, both modes | `full11_c16`, own check |
+| clock-path transition limit | 60 ps at every clock-network pin | met: worst 45.2 ps at SS, 34.4 at TT, 31.5 at FF, 0 of 23,260 pins over, both modes | `full11_c16`, own check |
+| ring clock | 20 ns | met in func | `full11_c16` |
+| scan shift | 5 ns | met: setup +741.3 ps at SS, hold +6.7 ps at FF in shift | `full11_c16`, make signoff |
+| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full11_c16` |
+| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full11_c16`; `tb/carrier_capacity.py` |
+| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full11_c16`; `tb/carrier_capacity.py` |
+| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full11_c16` |
+| bench, gate simulation, mutants, coverage | pass | pass: 16 of 16 bench items, 24 of 24 gate-level runs (synthesized and final netlists), mutants (100%, 85.0% in control; 96.7% and 85.0% in the release run) and coverage | `full11_c16` |
+| equivalence, crossings, LVS, DRC | pass | pass (DRC on 113 of the die's 561 windows, as the command draws them) | `full11_c16` |
+| RTL comparison | pass | pass: 288 of 288 outputs, 17,784 of 17,787 registers proved, 3 compare points on 64 random runs of 20,000 cycles | `full11_c16` |
+| bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | `full11_c16`; in CI through `make test` |
+| SLVT share | <= 28% of instances | 5.43% of 891,145 instances (9.63% of logic cells) | `full11_c16`, own check |
+| static IR drop | <= 2% per rail | 0.96% on VDD (6.71 mV), 0.80% on VSS, workload at the 20 ns ring clock | `full11_c16`, make signoff |
+| clock wiring above the last stage on M6/M7 | all | 99.38% of 16,696.1 um, 103.8 um off (open, `clock_trunk_layers`); 98.03% in `full8_c16` and `full10_c16` | `full11_c16`, own check |
+| leaf clock wiring outside M2 to M5 | 0 um | met: 0.0 um on 2,217 leaf nets, after the ECO's leaf mend took eight leaves from 15.28 um to 0 | `full11_c16`, own check |
+| block shapes on reserved M6/M7 tracks | 0 | 0 on 1,887 tracks | `full11_c16`, own check |
+| padding on cells with five or more signal pins | every instance | 25,347 of 25,347 | `full11_c16`, own check |
+| starting utilization | 48% | 47.69% (die 160.92 x 321.84 um, 51,790 um2; core 156.60 x 317.52 um) | `full11_c16`, own check |
 | planned size | 85,000 cells at synthesis (the requirements' first estimate was about 50,000) | 84,113 at synthesis, 86,159 after placement (ceiling 170,000) | `synth_first`, `place_c16` |
-| scan chains | 16: 13 core chains balanced to within one flop, 3 ring chains | 13 core chains of 1,193 or 1,194 flops, 3 ring chains of 752 or 753, taken leaf by leaf; all 17,778 flops shift in simulation | `full8_c16`, own checks |
-| router DRC | 0 | 0 violations after detailed routing and after the ECO | `full8_c16` |
+| scan chains | 16: 13 core chains balanced to within one flop, 3 ring chains | 13 core chains of 1,193 or 1,194 flops, 3 ring chains of 752 or 753, taken leaf by leaf; all 17,778 flops shift in simulation | `full11_c16`, own checks |
+| router DRC | 0 | 0 violations after detailed routing and after the ECO | `full11_c16` |
 
 The SRAM figures rest on the abstract, typical-only fakeram model and are
 estimates. The planned size was corrected from the requirements' estimate of
@@ -98,8 +99,9 @@ and 32 carriers, run `synth_first`).
   6 ps floor on its own extraction, which covers that step; in `full10_c16`
   it read +8.1 ps and needed no setup repair.
 - The ECO's detailed route walks the whole die in its first pass, whatever
-  it routes: 9 min 17 s for 8 nets in `full8_c16`, and the leaf mend's pass
-  another 9 min 35 s for five leaves.
+  it routes: 14 min 33 s for 25 nets in `full11_c16` (9 min 17 s for 8
+  nets in `full8_c16`), and the leaf mend's pass another 13 min 38 s for
+  eight leaves.
 - Design review of the tree plan: rows T1 (port registers against their
   mean; sign-off's port check reads 28.2 ps against 45.2 ps), T2 (the worst
   hold endpoint is a TX bank input whose clock arrives 43 ps after its
