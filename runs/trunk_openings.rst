@@ -82,11 +82,29 @@ violations on M5), where the strips stand between pins 0.3 to 0.6 um apart
 and leave too little room for a via stack and its spacing to the strip. The
 trial was not run to its end, and its wiring was not measured.
 
+Narrower openings along M5
+--------------------------
+
+The same count with the M5 openings kept at 0.3 um across the track (x)
+but narrower along it (y), read on the ``.pins`` table of the run's final
+trunk (``runs/trials/trunk_colours.py`` with ``XxY`` margins)::
+
+   margin 0.3 um: 1999 nets, 5749 overlapping pairs, 9 passes (359, 493, 462, 338, 189, 92, 45, 16, 5 nets)
+   margin 0.3x0.1 um: 1999 nets, 4202 overlapping pairs, 7 passes (450, 617, 535, 278, 92, 24, 3 nets)
+   margin 0.3x0.05 um: 1999 nets, 3729 overlapping pairs, 7 passes (566, 684, 469, 212, 55, 11, 2 nets)
+   margin 0.3x0 um: 1999 nets, 2567 overlapping pairs, 5 passes (721, 886, 307, 82, 3 nets)
+
+Even with no margin along the track, 2,567 pairs of nets keep touching
+openings, because their pins share a stretch in y and stand within 0.6 um
+in x. Narrower openings along M5 therefore take away fewer than half of
+the overlaps and do not keep the nets of one pass apart. No route was run
+with them.
+
 Not measured
 ------------
 
-- Whether narrower openings on M5 along the track, which would keep the
-  gate columns' openings apart, still let the pass reach every pin.
+- Whether narrower openings on M5 along the track still let the pass reach
+  every pin.
 - Trunk cells placed apart by net, so that openings of different nets do
   not touch. The window trial of ``runs/trunk_layers.rst`` spread trunk
   cells without regard to their nets.

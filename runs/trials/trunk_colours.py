@@ -7,7 +7,8 @@ import collections
 
 parser = argparse.ArgumentParser()
 parser.add_argument("pins")
-parser.add_argument("--margins", default="0.3,0.15,0.1", help="opening margins in um")
+parser.add_argument("--margins", default="0.3,0.15,0.1",
+                    help="opening margins in um, each either round or as XxY (across and along M5)")
 args = parser.parse_args()
 
 pins = collections.defaultdict(list)
@@ -17,13 +18,15 @@ with open(args.pins) as stream:
         if leaf == "0":
             pins[net].append(tuple(int(value) for value in box))
 
-for margin_um in (float(value) for value in args.margins.split(",")):
-    margin = round(margin_um * 1000)
+for margin_text in args.margins.split(","):
+    across_um, _, along_um = margin_text.partition("x")
+    margin_x = round(float(across_um) * 1000)
+    margin_y = round(float(along_um or across_um) * 1000)
     cell = 2000
     grid = collections.defaultdict(set)
     windows = {}
     for net, boxes in pins.items():
-        windows[net] = [(x1 - margin, y1 - margin, x2 + margin, y2 + margin) for x1, y1, x2, y2 in boxes]
+        windows[net] = [(x1 - margin_x, y1 - margin_y, x2 + margin_x, y2 + margin_y) for x1, y1, x2, y2 in boxes]
         for x1, y1, x2, y2 in windows[net]:
             for gx in range(x1 // cell, x2 // cell + 1):
                 for gy in range(y1 // cell, y2 // cell + 1):
@@ -47,5 +50,5 @@ for margin_um in (float(value) for value in args.margins.split(",")):
         colour[net] = next(value for value in range(len(pins)) if value not in used)
     sizes = collections.Counter(colour.values())
     edges = sum(len(others) for others in conflicts.values()) // 2
-    print(f"margin {margin_um} um: {len(pins)} nets, {edges} overlapping pairs, "
+    print(f"margin {margin_text} um: {len(pins)} nets, {edges} overlapping pairs, "
           f"{len(sizes)} passes ({', '.join(str(sizes[value]) for value in sorted(sizes))} nets)")
