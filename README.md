@@ -89,8 +89,9 @@ and 32 carriers, run `synth_first`).
   M6/M7 crosses another net's opening of the same pass, mostly in columns of
   clock gates and their root buffers whose M5 openings join across rows
   (`runs/trunk_openings.rst`). Keeping every pair of nets' openings apart
-  would take five to nine passes. The split lengthened the route stage to
-  3 h 15 min in `full11_c16`.
+  would take five to nine passes, and M5 openings with no margin along the
+  track still leave 2,567 pairs of nets with touching openings. The split
+  lengthened the route stage to 3 h 15 min in `full11_c16`.
 - The flow reads the constraints with SS and FF loaded together, and the
   port budgets then refer to another register than in sign-off's
   one-corner sessions: on the worst setup path of `full8_c16` sign-off read
@@ -112,9 +113,9 @@ and 32 carriers, run `synth_first`).
   loaded machine, each time on the same 36 registers of the receive time
   base and the store, which sit behind registers that carry two names
   (`runs/full3b_c16.rst`). It passed in `full2_c16`, alone on
-  `full3b_c16`'s database, in `full5_c16` (1,398 s) and in `full8_c16`
-  (1,214 s), both with `patience = 3` and the side parts of
-  `make signoff` on three threads.
+  `full3b_c16`'s database, in `full5_c16` (1,398 s), `full8_c16`
+  (1,214 s), `full10_c16` (1,635 s) and `full11_c16` (1,698 s), each with
+  `patience = 3` and the side parts of `make signoff` on three threads.
 - Mutants that survive the sign-off bench change nothing that a port can
   show, and the set depends on which equivalence proofs end in time. In
   `full8_c16` three of the control draw survive: 91 (the `frm_arbiter` grant
