@@ -9,19 +9,22 @@ timestamp. It runs on a 1.10592 GHz core clock, and a 50 MHz register ring
 configures it. Port behavior is given in the Balta-FRM interface and the
 design in the Balta-FRM specification.
 
-The block passed the sign-off command in run ``full8_c16``, one ``make
-signoff`` of commit a6f73d3 (RTL ade1057) from an empty build folder.
-The sign-off command's release run (``--release``) passed on that build
-at commit f11b452, which adds only records and documents to a6f73d3, but
-release 1.0 is not signed off while one requirement stays open: trunk
-clock wiring on M6/M7 is 99.38% against all of it in run ``full11_c16``
-(see Open items). ``full11_c16`` also passed the sign-off command, with
-setup +2.4 ps at SS and hold +6.7 ps at FF, but the tables below were not
-yet brought to it. Each table names its run. The figures are ``full8_c16``'s,
-pin positions included, except the ports without a constrained path in
-``shift`` and the Liberty models' margins against sign-off, which come
-from run ``full2`` and its record. Figures that rest on the SRAM models are
-marked as estimates.
+The block passed the sign-off command in run ``full11_c16``, one ``make
+signoff`` of commit 83bbe58 (RTL ade1057) in a fresh clone, with 29 checks
+passed. Its build folder was not empty. The stages up to global route were
+taken from the build of run ``full10_c16``, the last run from an empty build
+folder, by their content stamps, and the route stage and every stage after
+it ran again. The sign-off command's release run (``--release``) then passed
+on the same build at commit 240434f, which changes no flow behaviour against
+83bbe58, with 30 checks passed. Release 1.0 is still not signed off, because
+the project's conformance figure for trunk clock wiring on M6/M7 is 99.38%
+(103.8 um off) where the requirement is all of it, and the row
+``clock_trunk_layers`` stays open (see Open items). Each table names its
+run. The figures are ``full11_c16``'s, pin positions included, except the
+Liberty models' margins against sign-off, which come from run ``full2`` and
+its record. Under Open items an earlier run is named where a figure is
+compared with it or a cause was traced on it. Figures that rest on the SRAM
+models are marked as estimates.
 
 Outline and pins
 ----------------
@@ -70,7 +73,7 @@ Within a bus the most significant bit comes first, and each lane gives its
 order is written once in ``flow/pins/west_order.txt`` (and the north order in
 ``flow/pins/north_order.txt``), and both the pin placement and the abstract
 read it. Every pin is 0.024 um wide and reaches 0.24 um into the block. The
-positions above were read from the final DEF of run ``full8_c16``.
+positions above were read from the final DEF of run ``full11_c16``.
 
 Clocks
 ------
@@ -108,40 +111,40 @@ balanced to that arrival.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run ``full8_c16``, sign-off)
+   * - figure (run ``full11_c16``, sign-off)
      - SS
      - TT
      - FF
    * - ``clk`` mean arrival at the port registers
-     - 335.0 ps
-     - 250.3 ps
-     - 202.9 ps
+     - 336.1 ps
+     - 251.3 ps
+     - 203.8 ps
    * - ``clk`` port skew (612 port registers)
-     - 28.2 ps
-     - 24.0 ps
-     - 22.1 ps
+     - 28.8 ps
+     - 24.9 ps
+     - 22.9 ps
    * - ``ring_clk`` mean arrival at the port registers
      - 327.2 ps
      - 244.3 ps
      - 198.6 ps
    * - ``ring_clk`` port skew (14 port registers)
-     - 40.0 ps
-     - 33.1 ps
-     - 28.7 ps
+     - 40.4 ps
+     - 33.5 ps
+     - 29.1 ps
 
-The sign-off command reports a core clock skew of 53.8 ps and a latency of
-335.0 ps at SS. At TT no register clock pin is over the 60 ps slew limit
-(worst 33.8 ps of 17,778).
+The sign-off command reports a core clock skew of 54.4 ps and a latency of
+336.1 ps at SS. At TT no register clock pin is over the 60 ps slew limit
+(worst 33.0 ps of 17,778).
 
 The own clock-skew check measures the insertion delay and the spread of
-arrivals over every register and SRAM clock pin. On run ``full8_c16``'s
-final database the core clock arrives between 337.3 and 390.0 ps at SS
-(52.7 ps of skew) and between 201.8 and 240.7 ps at FF (38.9 ps), and the
-ring clock between 338.4 and 390.8 ps at SS (52.4 ps) and 204.6 and
-241.7 ps at FF (37.1 ps), in both modes, within the specification's 90 ps
-budget. The SRAM clock pins arrive between 353.0 and 373.3 ps at SS and
-218.3 and 226.8 ps at FF. Every clock-network pin is within the 60 ps
-clock-path limit at every corner (worst 43.0 ps at SS).
+arrivals over every register and SRAM clock pin. On run ``full11_c16``'s
+final database the core clock arrives between 339.1 and 391.6 ps at SS
+(52.5 ps of skew) and between 202.8 and 242.5 ps at FF (39.6 ps), and the
+ring clock between 338.3 and 391.3 ps at SS (53.0 ps) and 204.8 and
+242.2 ps at FF (37.4 ps), in both modes, within the specification's 90 ps
+budget. The SRAM clock pins arrive between 355.0 and 376.3 ps at SS and
+220.7 and 229.3 ps at FF. Every clock-network pin is within the 60 ps
+clock-path limit at every corner (worst 45.2 ps at SS).
 
 Resets
 ------
@@ -268,10 +271,10 @@ timed with a ``BUFx2_ASAP7_75t_L`` and 4 fF, and both resets are held high,
 so the tester must keep them inactive while it shifts. Every output is driven
 by a register, and every port has a buffer of its own.
 
-With these budgets run ``full8_c16`` passed sign-off with setup at +3.7 ps
-(SS) and hold at +5.9 ps (FF) in the functional mode, and setup at
-+741.1 ps (SS) in shift. Paths into and out of the SRAMs are part of these figures, so they
-are estimates (see SRAM estimates).
+With these budgets run ``full11_c16`` passed sign-off with setup at +2.4 ps
+(SS) and hold at +6.7 ps (FF) in the functional mode, and setup at
++741.3 ps (SS) in shift. Paths into and out of the SRAMs are part of these
+figures, so they are estimates (see SRAM estimates).
 
 Power
 -----
@@ -284,7 +287,7 @@ at its 20 ns period.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run ``full8_c16``, TT)
+   * - figure (run ``full11_c16``, TT)
      - value
    * - total power (estimate)
      - 64.5 mW
@@ -320,7 +323,7 @@ The eight ``fakeram_256x128`` macros have an abstract, typical-only model
 and no characterized power. Every figure below rests on that model and is an
 estimate:
 
-- The SRAM power (49.0 mW) and with it the total of 63.1 mW. They count only
+- The SRAM power (49.0 mW) and with it the total of 64.5 mW. They count only
   what the macro model states and the specification's 3 mW per macro.
 - The static IR drop on both rails, whose worst points lie at SRAM macros.
 - The timing of every path into and out of a macro at SS and FF, which uses
@@ -336,7 +339,7 @@ across the whole block for the chip's own routing. With the kit's 64 nm
 pitch on both layers that is one reserved track every 256 nm, horizontal on
 M6 at y = 0.016 + 0.256 k um and vertical on M7 at x = 0.016 + 0.256 k um
 from the die origin: 1,258 on M6 and 629 on M7. The block places no shape on
-them (run ``full8_c16``, Balta-FRM rule conformance), and the abstract leaves
+them (run ``full11_c16``, Balta-FRM rule conformance), and the abstract leaves
 them open. Note that nets routed there run beside the block's M6 and M7
 wiring, clock trunks included, and that coupling is not in the block's
 timing models.
@@ -353,7 +356,7 @@ than 1,194. Chains 13 to 15 hold the 2,258 ring flops. A full load takes
 .. list-table::
    :header-rows: 1
 
-   * - chains (run ``full8_c16``)
+   * - chains (run ``full11_c16``)
      - clock
      - flops per chain
    * - 0 to 12
@@ -363,7 +366,7 @@ than 1,194. Chains 13 to 15 hold the 2,258 ring flops. A full load takes
      - ``ring_clk``
      - 752 or 753
 
-The scan shift simulation of run ``full8_c16`` shifted a pattern through all
+The scan shift simulation of run ``full11_c16`` shifted a pattern through all
 16 chains of the final netlist, 17,778 flops in all. Within each chain the
 flops of one clock leaf follow each other, so a chain's order is not its
 placement order.
@@ -440,11 +443,12 @@ is one file for each mode and corner. Times are in ps and loads in fF, the
 units of the kit's Liberty files. Note that in ``shift`` OpenSTA passes no
 rising clock edge through a clock gate, because with ``scan_en`` held at 1
 it disables the gate's unconditional ``CLK`` to ``GCLK`` arc, and the
-conditional arc left has the falling edge only. On run ``full2`` 284
-ports (both payload buses, ``ring_si``, ``ring_so``, 14 scan inputs and 12
-scan outputs) have no constrained path in ``shift`` with either the
-stand-alone or the sourced constraints, while sign-off's own ``shift``
-timing reaches them. What sign-off does differently is not found yet.
+conditional arc left has the falling edge only. On run ``full11_c16``, as
+on run ``full2``, 284 ports (both payload buses, ``ring_si``, ``ring_so``,
+14 scan inputs and 12 scan outputs) have no constrained path in ``shift``
+with either the stand-alone or the sourced constraints at any corner, while
+sign-off's own ``shift`` timing reaches every one of them. What sign-off
+does differently is not found yet.
 
 The Liberty models time the ``func`` mode only, with ``scan_en`` and
 ``scan_mode`` low. Their arcs count from the clock pin with the block's
@@ -454,7 +458,7 @@ path instead. The port budgets count from the mean clock arrival at the
 registers (the Timing budgets section of the Balta-FRM specification), so
 an input delay that carries a budget is the budget plus that corner's mean
 arrival, and an output delay is the budget minus it. On the final database
-of run ``full8_c16`` the views give these arrivals (the views'
+of run ``full11_c16`` the views give these arrivals (the views'
 ``balta_frm_CORNER_clock_arrival.txt``, measured without the clock ports'
 driving cell, as the models' arcs are):
 
@@ -466,13 +470,13 @@ driving cell, as the models' arcs are):
      - TT
      - FF
    * - ``core_clk`` at ``clk``
-     - 328.5 ps
-     - 246.0 ps
-     - 199.7 ps
+     - 329.6 ps
+     - 247.0 ps
+     - 200.7 ps
    * - ``ring_clk`` at ``ring_clk``
      - 319.1 ps
-     - 239.0 ps
-     - 194.8 ps
+     - 239.1 ps
+     - 194.9 ps
 
 The arcs hold nominal delays. ``write_timing_model`` leaves out the 5% OCV
 derate, and each arc has one table, from the late analysis, which also
@@ -480,8 +484,9 @@ serves hold. The models therefore read more slack than sign-off does. On
 run ``full2`` they read 4 to 5 ps more output setup slack, 8 to 14 ps more
 output hold slack, 39 to 67 ps more input setup slack and 34 to 55 ps more
 input hold slack, as the run record "Run full2: Liberty read-back against
-sign-off" shows. Chip timing with the models must add the block's OCV, or
-keep that margin.
+sign-off" shows. That comparison was not repeated on ``full11_c16``, whose
+Liberty read-back passed with the port budgets. Chip timing with the models
+must add the block's OCV, or keep that margin.
 
 Four checks run on the views:
 
@@ -518,21 +523,74 @@ Balta-FRM rule conformance.
 
 - Clock wiring above the last buffer level off M6/M7
   (``clock_trunk_layers``): 103.8 of 16,696.1 um (99.38% on M6/M7) in
-  ``full11_c16``, after five attempts (318.3 um, 98.03%, in ``full8_c16``).
-  The route stage routes the trunk first, in fenced passes of its own for
-  even and odd tree levels and a repair pass. What stays off runs through
-  the openings of neighbouring trunk pins of the same pass.
-- The worst hold endpoint at FF (+5.9 ps) is a TX bank data input, whose
-  clock pin arrives 43.3 ps after the launching register's.
-- Three mutants survive the testbench in ``full8_c16``. None changes
-  anything that a port can show.
+  ``full11_c16``, after five attempts (318.3 um, 98.03%, in ``full8_c16``
+  and ``full10_c16``). The route stage routes the trunk first, in fenced
+  passes of its own for even and odd tree levels and a repair pass. After
+  the two level passes of ``full11_c16`` every trunk segment over 0.4 um off
+  M6/M7 crosses another net's opening of the same pass, mostly in columns of
+  clock gates and their root buffers whose M5 openings join across rows.
+  Keeping every pair of nets' openings apart would take five to nine
+  passes, and on ``full11_c16``'s trunk pins M5 openings with no margin
+  along the track still leave 2,567 pairs of nets whose openings touch. The
+  split lengthened the route stage to 3 h 15 min in ``full11_c16``.
+- The flow's sessions read the constraints with SS and FF loaded together,
+  so the port budgets refer to another register than in sign-off's
+  one-corner sessions. This cause was traced on ``full8_c16``, where it made
+  the whole 5.9 ps by which sign-off read the worst setup path below the
+  ECO, and it stays. The ECO now repairs setup to a 6 ps floor on its own
+  extraction, which covers that step. In ``full11_c16`` the ECO and the
+  final stage read +6.6 ps at SS on the worst setup path (``txs_carrier[3]``
+  to ``u_tx/u_builder/hold_base[9]``) and sign-off +2.4 ps on the same path,
+  a step of 4.2 ps, and the ECO made no setup repair.
+- The ECO's detailed route walks the whole die in its first pass, whatever
+  it routes. In ``full11_c16`` its incremental route took 873 s for 25
+  nets, 12 min 53 s of it in the first pass, and the leaf mend 818 s for
+  eight leaves, 11 min 15 s of it in the first pass. The run was held to
+  twelve of the machine's cores at the time.
+- Rows of the design review of the tree plan have no fix of their own yet:
+  T1 (port registers against their mean, where sign-off's port check reads
+  28.8 ps against 45.2 ps at SS in ``full11_c16``), T2 (the worst hold
+  endpoint at FF, +6.7 ps in ``full11_c16``, is a TX bank data input whose
+  clock pin arrives 44.2 ps after the launching register's), T3, T5, T6,
+  T7, T10 and T11. T4 is fixed in part by the scan restitch and T8 by the
+  gate-leaf buffers.
+- The RTL comparison failed in ``full_c16`` and ``full3b_c16``, both on a
+  loaded machine, each time on the same 36 registers of the receive time
+  base and the store, which sit behind registers that carry two names. It
+  passed in ``full2_c16`` (alone on ``full3b_c16``'s database),
+  ``full5_c16``, ``full8_c16``, ``full10_c16`` and ``full11_c16``
+  (1,698 s, and 1,711 s in the release run).
+- Three mutants of the control draw survive the sign-off bench in
+  ``full11_c16`` (91, 97 and 101), and in the release run mutant 15 of the
+  draw over all modules survived as well. None changes anything that a port
+  can show. Mutant 91 loads the arbiter's grant entry in a cycle in which
+  nothing reads it, and mutant 97 changes the reset value of a lane's
+  marker count, which is loaded before it is read. The own white-box bench
+  (``make own-inside``) fails on mutant 97. Mutants 101 and 15 were proved
+  equivalent to the RTL in ``full8_c16``, and mutant 15 also in
+  ``full11_c16``'s own sign-off, so the set depends on which equivalence
+  proofs end in time.
+- From a random start the RTL's own assertion in the receive time base
+  fails before the reset has acted, because the reset synchronizer can
+  start out of reset. The white-box bench turns assertions off until the
+  core reset is first seen. The sign-off bench passes, and how it
+  initializes was not checked.
+- The own wire reading of the conformance check and the flow walks a
+  wire's paths, which leave out the router's min-area patches (``RECT`` in
+  the DEF). In ``full11_c16``'s final DEF the trunk nets carry 1,308
+  patches on M6/M7 (53.5 um), 11,725 on M2 to M5 within 1 um of a pin
+  (428.5 um) and 18 farther out (0.8 um), which moves the trunk figure by
+  under 0.01 points. That count was made with a short DEF reading, not by
+  the check.
 
-These were not checked, or only in part, in ``full8_c16``:
+These were not checked, or only in part, in ``full11_c16``:
 
+- The stages up to global route were not run again. They were taken from
+  ``full10_c16``'s build, which ran them from an empty build folder.
 - The kit has no antenna rules, so the antenna checks judge nothing.
-- The DRC deck ran on 113 of the die's 561 windows, and 74,352 markers in 13
+- The DRC deck ran on 113 of the die's 561 windows, and 74,565 markers in 13
   rules that stock blocks break too were not judged.
 - The RTL comparison is not a full proof: 3 of 54,733 compare points rest on
-  20,000 random cycles.
+  64 random runs of 20,000 cycles.
 - Power leaves out glitches, and the SRAM figures are estimates (see SRAM
   estimates).

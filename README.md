@@ -100,13 +100,13 @@ and 32 carriers, run `synth_first`).
   6 ps floor on its own extraction, which covers that step; in `full10_c16`
   it read +8.1 ps and needed no setup repair.
 - The ECO's detailed route walks the whole die in its first pass, whatever
-  it routes: 14 min 33 s for 25 nets in `full11_c16` (9 min 17 s for 8
-  nets in `full8_c16`), and the leaf mend's pass another 13 min 38 s for
-  eight leaves.
+  it routes: 12 min 53 s of the 873 s that it took for 25 nets in
+  `full11_c16` (9 min 17 s for 8 nets in `full8_c16`), and the leaf mend's
+  first pass another 11 min 15 s of its 818 s for eight leaves.
 - Design review of the tree plan: rows T1 (port registers against their
-  mean; sign-off's port check reads 28.2 ps against 45.2 ps), T2 (the worst
-  hold endpoint is a TX bank input whose clock arrives 43 ps after its
-  launching register's), T3, T5, T6, T7, T10 and T11 have no fix of their
+  mean; sign-off's port check reads 28.8 ps against 45.2 ps in
+  `full11_c16`), T2 (the worst hold endpoint is a TX bank input whose clock
+  arrives 44.2 ps after its launching register's), T3, T5, T6, T7, T10 and T11 have no fix of their
   own yet; T4 is fixed in part by the scan restitch and T8 by the gate-leaf
   buffers.
 - The RTL comparison failed in `full_c16` and in `full3b_c16`, both on a
