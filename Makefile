@@ -326,6 +326,9 @@ own-cases: $(BUILD)/4_place.odb $(BUILD)/5_cts.odb own-view-cases
 	! python3 scripts/inside_sim.py --patch tests/cases/mutant_110_judge_valid_reset.patch \
 	  > $(CASES)/mutant_110_judge_valid_reset.log
 	grep 'check lookup_flags_reset failed' $(CASES)/mutant_110_judge_valid_reset.log
+	! python3 scripts/inside_sim.py --patch tests/cases/mutant_101_prepare_pair_load.patch \
+	  > $(CASES)/mutant_101_prepare_pair_load.log
+	grep 'prepare_pair went from [0-9]* to [0-9]* at the end of a release cycle' $(CASES)/mutant_101_prepare_pair_load.log
 	! python3 scripts/inside_sim.py --patch tests/cases/grant_entry_write_cycle.patch \
 	  > $(CASES)/grant_entry_write_cycle.log
 	grep 'lookup_entry [01] in a write cycle' $(CASES)/grant_entry_write_cycle.log

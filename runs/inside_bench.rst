@@ -1,5 +1,5 @@
-White-box bench: marker count, lookup flags and grant entry
-============================================================
+White-box bench: marker count, lookup flags, grant entry and store prepare
+=========================================================================
 
 The mutants check of run ``full8_c16`` left three survivors in the control
 draw. Each changes a register that no port shows:
@@ -77,6 +77,13 @@ at that edge). The run fails if any of these counts is zero.
        equals ``lookup_entry``
      - Grant pipeline section of the specification's transmit path: each
        stage register loads once per pair and holds for two cycles
+   * - ``prepare_hold``
+     - after the first edge in reset, the store's ``prepare_pair``,
+       ``prepare_tick``, ``prepare_delay`` and ``prepare_base`` keep their
+       value across every release cycle
+     - Store section of the specification's receive path: PREPARE notes
+       pair, tick, base and delay in cycle z - 3, a read cycle, and ADDRESS
+       reads them in z - 2
 
 Results
 -------
@@ -196,6 +203,93 @@ Mutant 91 stays a survivor. The own bench is not part of the sign-off
 configuration, so kills of 97 and 110 here do not change the figures of the
 sign-off mutants check, which was not run again.
 
+Mutant 101 and the prepare registers
+------------------------------------
+
+The mutants check of runs ``full10_c16`` and ``full11_c16`` left control
+mutant 101 alive::
+
+   survivor 101 (control): rtl/frm_store.sv:170: u_rx.u_store.read_cycle stuck at 1 as the condition of 'if (!release_cycle) begin', in the logic of u_rx.u_store.prepare_pair
+
+To see what the stuck input reaches, we elaborated ``frm_store`` alone (at
+its default of 24 carriers) with Yosys, using the reader options and
+clean-up passes of the mutants check. Line 170 becomes four enable
+multiplexers, one per register, each selected by ``read_cycle``. The mutant
+sits on the one in front of ``prepare_pair``, so only that register loads in
+every cycle, and ``prepare_tick``, ``prepare_delay`` and ``prepare_base``
+keep their enable. The patch ``mutant_101_prepare_pair_load`` moves
+``prepare_pair`` into a process of its own with no condition. The check's
+own mutated netlist was not read.
+
+The release of carrier k in tick T ends its pair in cycle z = 2CT + 2k + 2.
+PREPARE notes pair k in z - 3, a read cycle, and ADDRESS reads it in z - 2,
+a release cycle, at whose end ``release_pair`` takes it. Under the mutant
+the register also loads at the end of ADDRESS and holds k + 1 through READ,
+where nothing reads it. The end of READ loads k + 1 anyway, so no port
+shows the change, but the register leaves its schedule in every pair.
+
+``prepare_hold`` compares each of the four registers at the falling edge
+after a release cycle with its value in that release cycle. Like
+``grant_entry_write`` it is armed after the first edge in reset, and the
+script fails the run if it made no sample. The bench also counts the read
+cycles at whose end ``prepare_pair`` changed and fails if there were none,
+so a register that never moves cannot pass.
+
+The figures below are from runs on 996fb3f with the bench changes in the
+working tree, in a copy of the tree, on Verilator 5.046 with one build job,
+at a load average of 9 to 12. The runs are ``inside``, ``mutant_101`` and
+``mutant_91``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - ``prepare_hold`` samples, failures (each start)
+     - result
+     - first failing line
+     - run time
+   * - none (``make own-inside``)
+     - 33,080, 0
+     - pass
+     -
+     - 29 s
+   * - ``mutant_101_prepare_pair_load``
+     - 33,080, 33,080
+     - fail
+     - ``inside: FAIL cycle 93: prepare_pair went from 12 to 13 at the end of a release cycle``
+     - 30 s
+   * - ``mutant_91_grant_entry_load``
+     - 33,080, 0
+     - pass
+     -
+     - 28 s
+
+On the RTL the other four checks gave the samples of the results above, and
+``prepare_pair`` changed at the end of 33,082 read cycles in the zeros start
+and 33,083 in the random start. Under the patch every sampled release cycle
+fails in both starts, from cycle 93 after the power-up reset, and every
+failing line printed names ``prepare_pair``. The other checks pass on it.
+
+The white-box lines of ``own-cases``, with the 101 case after the 110 case,
+ran from a makefile that holds exactly those recipe lines, since
+``own-cases`` itself needs the placed and CTS databases. All five cases
+failed and every ``grep`` found its line, in 160 s. The 97 and 110 cases
+gave 33,080 ``prepare_hold`` samples and no failure.
+
+We also ran a patch, not kept in ``tests/cases``, that loads the other three
+registers in every cycle, with the print limit raised in a copy of the
+bench. ``prepare_base`` failed at all 33,080 samples and ``prepare_delay``
+482 times, each from 8 to 0 and none before cycle 49,987. We did not trace
+why none came earlier. ``prepare_tick`` never failed. The upcoming tick
+changes only in the last cycle of a tick, a read cycle, so a load at the end
+of a release cycle writes the value the register already holds. Every
+carrier has the same delay in this bench, so a stray delay load shows only
+where the upcoming pair is C, which names no carrier and reads a delay of 0.
+
+The own bench is not part of the sign-off configuration, so this kill does
+not change the figures of the sign-off mutants check, and 101 stays a
+survivor there. That check was not run again.
+
 Findings
 --------
 
@@ -224,5 +318,7 @@ Not run
 - CI was not run. ``make test`` stops at a failing sign-off line, and
   ``own-inside`` then does not run.
 - ``own-inside`` is not among the own checks of ``make signoff``.
+- For the prepare check, ``make test``, ``make own-cases`` as a whole, CI
+  and the sign-off mutants check were not run.
 - A time-out of the build or of a run was not provoked. A patch that does
   not apply and a failed build were seen to fail the script.

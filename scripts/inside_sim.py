@@ -10,7 +10,7 @@ from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 TESTBENCH = REPOSITORY / "tb" / "inside_tb.sv"
-CHECKS = ("run_count_reset", "lookup_flags_reset", "write_cycle_parity", "grant_entry_write")
+CHECKS = ("run_count_reset", "lookup_flags_reset", "write_cycle_parity", "grant_entry_write", "prepare_hold")
 FLAGS = ("judge_valid", "ev_rx_nomatch", "ev_rx_range")
 
 # Two starts of every register without a reset: all zeros, and random

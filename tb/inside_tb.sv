@@ -152,6 +152,11 @@ module inside_tb;
   logic                   write_cycle;
   logic                   grant_entry;
   logic                   lookup_entry;
+  logic                   release_cycle;
+  logic [4:0]             prepare_pair;
+  logic [5:0]             prepare_tick;
+  logic [5:0]             prepare_delay;
+  logic [9:0]             prepare_base;
 
   assign core_reset = dut.core_rst;
 
@@ -181,6 +186,12 @@ module inside_tb;
   assign write_cycle = dut.u_tx.u_arbiter.write_cycle;
   assign grant_entry = dut.u_tx.u_arbiter.grant_entry;
   assign lookup_entry = dut.u_tx.u_arbiter.lookup_entry;
+
+  assign release_cycle = dut.u_rx.u_store.release_cycle;
+  assign prepare_pair = dut.u_rx.u_store.prepare_pair;
+  assign prepare_tick = dut.u_rx.u_store.prepare_tick;
+  assign prepare_delay = dut.u_rx.u_store.prepare_delay;
+  assign prepare_base = dut.u_rx.u_store.prepare_base;
 
   // REPORTING
   int errors = 0;
@@ -369,13 +380,22 @@ module inside_tb;
     LOOKUP_FLAGS_RESET,
     WRITE_CYCLE_PARITY,
     GRANT_ENTRY_WRITE,
+    PREPARE_HOLD,
     CHECK_COUNT
   } check_t;
 
-  string check_name [CHECK_COUNT] = '{"run_count_reset", "lookup_flags_reset", "write_cycle_parity", "grant_entry_write"};
+  string check_name [CHECK_COUNT] = '{"run_count_reset", "lookup_flags_reset", "write_cycle_parity", "grant_entry_write",
+                                   "prepare_hold"};
   int    samples [CHECK_COUNT] = '{default: 0};
   int    failures [CHECK_COUNT] = '{default: 0};
   int    entry_changes = 0;
+  int    pair_changes = 0;
+
+  logic       release_before = 1'b0;
+  logic [4:0] pair_before;
+  logic [5:0] tick_before;
+  logic [5:0] delay_before;
+  logic [9:0] base_before;
 
   // Failures are counted here rather than in the action blocks, because
   // release 5.032 of Verilator moves an increment there out of the else
@@ -458,6 +478,33 @@ module inside_tb;
       entry_before = lookup_entry;
     end
     write_before = write_cycle;
+
+    // PREPARE REGISTERS ACROSS RELEASE CYCLES
+    // A load at the end of a release cycle shows at no port, since ADDRESS,
+    // the only stage that reads these registers, is that release cycle.
+    if (armed && release_before) begin
+      samples[PREPARE_HOLD] += 1;
+      assert (prepare_pair == pair_before)
+        else miss(PREPARE_HOLD, $sformatf("prepare_pair went from %0d to %0d at the end of a release cycle",
+                                          pair_before, prepare_pair));
+      assert (prepare_tick == tick_before)
+        else miss(PREPARE_HOLD, $sformatf("prepare_tick went from %0d to %0d at the end of a release cycle",
+                                          tick_before, prepare_tick));
+      assert (prepare_delay == delay_before)
+        else miss(PREPARE_HOLD, $sformatf("prepare_delay went from %0d to %0d at the end of a release cycle",
+                                          delay_before, prepare_delay));
+      assert (prepare_base == base_before)
+        else miss(PREPARE_HOLD, $sformatf("prepare_base went from %0d to %0d at the end of a release cycle",
+                                          base_before, prepare_base));
+    end else if (armed) begin
+      pair_changes += prepare_pair != pair_before;
+    end
+    release_before = release_cycle;
+    pair_before = prepare_pair;
+    tick_before = prepare_tick;
+    delay_before = prepare_delay;
+    base_before = prepare_base;
+
     armed = armed || reset_edge;
     reset_edge = core_reset;
   end
@@ -596,6 +643,7 @@ module inside_tb;
       $display("inside: check %s samples %0d failures %0d", check_name[c], samples[c], failures[c]);
     end
     $display("inside: lookup_entry changed in %0d write cycles", entry_changes);
+    $display("inside: prepare_pair changed at the end of %0d read cycles", pair_changes);
 
     // The checks above mean nothing unless the stimulus reached them.
     if (!reached) begin
@@ -609,6 +657,9 @@ module inside_tb;
     end
     if (entry_changes == 0) begin
       fail("lookup_entry never changed");
+    end
+    if (pair_changes == 0) begin
+      fail("prepare_pair never changed");
     end
     $display("inside: %s, %0d errors", errors == 0 ? "PASS" : "FAIL", errors);
   endtask

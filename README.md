@@ -118,17 +118,20 @@ and 32 carriers, run `synth_first`).
   `patience = 3` and the side parts of `make signoff` on three threads.
 - Mutants that survive the sign-off bench change nothing that a port can
   show, and the set depends on which equivalence proofs end in time. In
-  `full8_c16` three of the control draw survive: 91 (the `frm_arbiter` grant
-  entry, which loads in a cycle in which nothing reads it), 97 (the reset
-  value of a lane's marker count, which is loaded before it is read) and
-  110 (the receive lookup's `judge_valid` and its two event flags left out
-  of reset). The sign-off bench may not reach inside the design, so the own
-  white-box bench (`make own-inside`, `runs/inside_bench.rst`) asserts on
-  those registers: it fails on the patches of mutants 97 and 110 and passes
-  on the RTL. Mutant 91 changes no register value that the design can
-  reach, so no assertion can catch it; the bench asserts the two
-  invariants that make it harmless, and it stays a survivor. The sign-off
-  mutants figures do not count the own bench.
+  `full11_c16` three of the control draw survive: 91 (the `frm_arbiter`
+  grant entry, which loads in a cycle in which nothing reads it), 97 (the
+  reset value of a lane's marker count, which is loaded before it is read)
+  and 101 (the `frm_store` pair select, which loads at the end of a release
+  cycle and is loaded again before it is read); its release run also left
+  15 (bit 3 of the receive FIFO drop sum, which never exceeds 5). In
+  `full8_c16` 110 survived in place of 101. The sign-off bench may not reach
+  inside the design, so the own white-box bench (`make own-inside`,
+  `runs/inside_bench.rst`) asserts on those registers: it fails on the
+  patches of mutants 97, 101 and 110 and passes on the RTL. Mutants 91 and
+  15 change no register value that the design can reach, so no assertion
+  can catch them; for 91 the bench asserts the two invariants that make it
+  harmless. Both stay survivors. The sign-off mutants figures do not count
+  the own bench.
 - From a random start the RTL's own assertion in the receive time base
   (`receive time base lost the parity of n`) fails before the reset has
   acted, because the reset synchronizer can start out of reset. The
@@ -186,7 +189,7 @@ target of its own:
 | `own-clock-skew` | spread of the register clock arrivals per clock, mode and corner (SS and FF) on extracted wires, one corner a session, against the specification's 90 ps budget; the SRAM clock pins' arrivals are reported beside it |
 | `own-scan-shift` | a pattern shifted through all 16 chains of the final netlist (Icarus, the kit's cell models) |
 | `own-reset-x` | a four-state Icarus simulation of the RTL and of the synthesized netlist in which no control output is unknown after reset |
-| `own-inside` | a Verilator bench of the RTL that asserts on registers that no port shows: every lane's marker count in reset and hunt, the receive lookup's flags in reset, and the arbiter's grant entry in write cycles (`runs/inside_bench.rst`); run by `make test`, not by `make signoff` |
+| `own-inside` | a Verilator bench of the RTL that asserts on registers that no port shows: every lane's marker count in reset and hunt, the receive lookup's flags in reset, and the arbiter's grant entry in write cycles and the store's prepare registers across release cycles (`runs/inside_bench.rst`); run by `make test`, not by `make signoff` |
 
 `make own-cases` runs each own check on its bad input from `tests/cases/`
 and fails if one of them passes.
