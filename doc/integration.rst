@@ -20,11 +20,10 @@ on the same build at commit 240434f, which changes no flow behaviour against
 the project's conformance figure for trunk clock wiring on M6/M7 is 99.38%
 (103.8 um off) where the requirement is all of it, and the row
 ``clock_trunk_layers`` stays open (see Open items). Each table names its
-run. The figures are ``full11_c16``'s, pin positions included, except the
-Liberty models' margins against sign-off, which come from run ``full2`` and
-its record. Under Open items an earlier run is named where a figure is
-compared with it or a cause was traced on it. Figures that rest on the SRAM
-models are marked as estimates.
+run. The figures are ``full11_c16``'s, pin positions and the Liberty
+models' margins against sign-off included. Under Open items an earlier run
+is named where a figure is compared with it or a cause was traced on it.
+Figures that rest on the SRAM models are marked as estimates.
 
 Outline and pins
 ----------------
@@ -479,14 +478,20 @@ driving cell, as the models' arcs are):
      - 194.9 ps
 
 The arcs hold nominal delays. ``write_timing_model`` leaves out the 5% OCV
-derate, and each arc has one table, from the late analysis, which also
-serves hold. The models therefore read more slack than sign-off does. On
-run ``full2`` they read 4 to 5 ps more output setup slack, 8 to 14 ps more
-output hold slack, 39 to 67 ps more input setup slack and 34 to 55 ps more
-input hold slack, as the run record "Run full2: Liberty read-back against
-sign-off" shows. That comparison was not repeated on ``full11_c16``, whose
-Liberty read-back passed with the port budgets. Chip timing with the models
-must add the block's OCV, or keep that margin.
+derate, and each clock-to-output arc has one table, from the late analysis,
+which also serves hold. Sign-off counts each budget from its reference
+register's late or early clock arrival, not from the mean. On run
+``full11_c16``, whose Liberty read-back passed with the port budgets, the
+models read more slack than sign-off at the worst port of every check:
+4.2 to 6.6 ps more output setup slack, 5.6 to 9.9 ps more output hold slack
+(13.4 ps in ``shift``), 38.6 to 67.0 ps more input setup slack and 32.7 to
+56.3 ps more input hold slack, as the run record "Run full11_c16: Liberty
+read-back against sign-off" shows. On shorter output paths the derate costs
+sign-off less than the late reference arrival gives it, so there the
+models read less setup slack than sign-off, by up to 5.6 ps (269 of 296
+outputs at SS). Every output hold figure and every ``func`` input figure
+reads more. Chip timing with the models must add the block's OCV, or keep
+that margin.
 
 Four checks run on the views:
 

@@ -144,6 +144,11 @@ and 32 carriers, run `synth_first`).
   the trunk nets carry 1,256 patches on M6/M7 (51.5 um), 10,678 on M2 to M5
   within 1 um of a pin and 24 farther out (1.3 um), which moves the trunk
   figure by under 0.01 points (`runs/trunk_parity.rst`).
+- The Liberty read-back sets the inputs' driving cell again, though the
+  models' input arcs already hold it: at SS that reads input setup 1.9 ps
+  worse and input hold 2.2 ps better than the models alone
+  (`runs/liberty_readback_full11.rst`). The read-back passed with it in
+  `full11_c16`, and the script was not changed.
 - The kit has no antenna rules, so the antenna checks judge nothing.
 
 ## Running
