@@ -406,7 +406,7 @@ Hand-off views
      - ``balta_frm_ss.lib``, ``balta_frm_tt.lib``, ``balta_frm_ff.lib``
      - OpenSTA's ``write_timing_model`` on the final SPEF, one session for
        each corner, in the ``func`` mode of ``constraints/func.sdc`` without
-       the clock ports' driving cell
+       any driving cell
    * - clock arrival
      - ``balta_frm_<corner>_clock_arrival.txt``
      - the mean clock arrival at the registers of each clock, from its port
@@ -492,6 +492,18 @@ models read less setup slack than sign-off, by up to 5.6 ps (269 of 296
 outputs at SS). Every output hold figure and every ``func`` input figure
 reads more. Chip timing with the models must add the block's OCV, or keep
 that margin.
+
+The models hold no driving cell, so chip timing sets the real driver on
+each input and counts its delay once. Each input check is a single value,
+taken with no slew at the port, and the driver's slew does not reach it.
+On scratch SS views from the final database of run ``full11_c16``, timed
+with the drivers of the port table, the missing slew gives the models 2.0
+to 3.9 ps more setup slack and 1.4 to 3.5 ps less hold slack than the
+netlist at the sample, lane and test inputs, and up to 7.2 ps more setup
+slack at the ring inputs (the run record "Run full11_c16: Liberty
+read-back against sign-off", section Views without driving cells). Chip timing must keep that
+in its input setup margin. The figures of the paragraph above are those of
+the views as built in that run, whose input arcs still held the drivers.
 
 Four checks run on the views:
 

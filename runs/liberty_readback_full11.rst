@@ -240,15 +240,167 @@ files, the earliest arrival became 444.93 ps and the reference register saw
 model's hold arc of ``txs_carrier[0]`` (236.95 ps) equals the netlist's nominal earliest
 data path against the latest clock.
 
-D. The models were written with the data inputs' ``BUFx2_ASAP7_75t_L``
-driving cell, so their input arcs already hold its delay. The read-back
-sets the same driving cell on the wrapper's ports, which adds it again
-(1.9 ps at ``txs_carrier[3]``, 2.2 ps at ``txs_carrier[0]``). This makes
-the read-back's input setup slack smaller and its input hold slack larger.
+D. The models were written with the data inputs' driving cells
+(``BUFx4_ASAP7_75t_L`` on the lane inputs, ``BUFx2_ASAP7_75t_L`` on the
+others), so each input arc holds the driver's delay and the effect of its
+slew on the first cell inside the block. On the netlist at SS the driver
+gives 1.9 ps and the first cell 2.4 ps of the arc at ``txs_carrier[3]``
+(setup) and at ``txs_carrier[0]`` (hold). At ``ring_si``, whose port net
+carries 14.5 fF, the two give 43.3 ps of the setup arc. The read-back sets
+the same driving cells on the wrapper's ports, which adds the driver's
+delay again (1.9 ps at ``txs_carrier[3]``, 2.2 ps at ``txs_carrier[0]``,
+38.5 ps at ``ring_si``). This makes the read-back's input setup slack
+smaller and its input hold slack larger. A chip that times the models with
+the neighbouring block's own driver counts a driver twice in the same way.
 
 The split was made at SS only. We gave the TT and FF rows and the
 ``shift`` rows the same letters as the SS rows of the same check, without
 splitting them.
+
+Views without driving cells
+---------------------------
+
+``flow/stages/views.tcl`` now writes the timing view without any driving
+cell, where it dropped only the clock ports' cell before. The change was
+measured at SS on scratch views from the final database and SPEF of
+``full11_c16``, not in a ``make signoff`` run. A scratch copy of the view
+session with the script as it was wrote the build's ``balta_frm_ss.lib``
+and clock arrival file again, byte for byte. Without any driving cell the
+setup arcs of the 308 timed inputs became 3.8 to 43.3 ps smaller and their
+hold arcs 3.4 to 42.7 ps larger, the most at ``ring_si``. The output arcs,
+the pin capacitances and the clock arrivals stayed the same.
+
+The read-back then counts each driver's delay once, but the driver's slew
+no longer reaches the arcs. ``write_timing_model`` gives every input check
+a single value, taken at the slew that the port had in the view session,
+which is now zero. The slew that the read-back's driver sets at the
+wrapper's port is read by no arc. E is what the driver adds on the netlist
+beyond its delay into the model's pin capacitance. At the sample, lane and
+test inputs that is mostly the first cell's slower input (2.4 ps at
+``txs_carrier[3]``). At ``ring_si`` the driver's delay into the port's
+wired net is 47.8 ps on the netlist against 38.5 ps into the model's pin
+capacitance, while the first cell is 5.2 ps faster. At SS, read-back less
+sign-off in ps (the clock driver and A columns are the split above, and
+our sessions gave their sum again):
+
+.. list-table::
+   :header-rows: 1
+
+   * - row (SS)
+     - views
+     - clock driver
+     - A, derate
+     - B, reference register
+     - D, driver twice
+     - E, no input slew
+     - total
+   * - ``txs_carrier[3]``, setup
+     - as built
+     - +0.9
+     - +56.8
+     - +11.2
+     - -1.9
+     -
+     - +67.0
+   * - ``txs_carrier[3]``, setup
+     - no driving cell
+     - +0.9
+     - +56.8
+     - +11.2
+     -
+     - +2.5
+     - +71.3
+   * - ``txs_carrier[0]``, hold
+     - as built
+     - +0.9
+     - +40.8
+     - +12.3
+     - +2.2
+     -
+     - +56.3
+   * - ``txs_carrier[0]``, hold
+     - no driving cell
+     - +0.9
+     - +40.8
+     - +12.3
+     -
+     - -2.1
+     - +52.0
+
+We also set both read-backs beside the netlist at every ``func`` input,
+timed at SS with the same drivers, without the derates and the clock
+ports' driving cell, and took B out. The rest is D or E:
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - check
+     - as built (D)
+     - no driving cell (E)
+   * - sample, lane and test (303)
+     - setup
+     - -1.0 to -3.3 ps
+     - +2.0 to +3.9 ps
+   * - sample, lane and test (303)
+     - hold
+     - +1.0 to +3.8 ps
+     - -1.4 to -3.5 ps
+   * - ring (5)
+     - setup
+     - -1.9 to -38.5 ps
+     - +2.5 to +7.2 ps
+   * - ring (5)
+     - hold
+     - +2.1 to +31.1 ps
+     - -2.3 to -4.8 ps
+
+Neither view matches the netlist at the inputs. Without driving cells the
+read-back reads a few ps more input setup slack and a few ps less input
+hold slack than the netlist, the other way round from before, and at
+``ring_si`` it no longer reads 31.1 ps too much hold slack. We keep the
+change, because the chip's driver then counts once whatever cell it is,
+and the setup slack that E adds stays within 3.9 ps at the sample, lane
+and test inputs and 7.2 ps at the ring inputs on this database. Chip
+timing with the models must keep E in its input setup margin. The worst
+input lines of the read-back at SS move as follows (the outputs' lines did
+not change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``func`` inputs, check (port)
+     - sign-off
+     - as built
+     - no driving cell
+   * - ``txs_*``, setup (``txs_carrier[3]``)
+     - 2.4
+     - 69.4
+     - 73.7
+   * - ``txs_*``, hold (``txs_carrier[0]``)
+     - 30.6
+     - 86.9
+     - 82.6
+   * - ``rxl*``, setup (``rxl4_data[14]``)
+     - 127.8
+     - 184.6
+     - 189.4
+   * - ``rxl*``, hold (``rxl2_data[2]``)
+     - 67.8
+     - 120.5
+     - 116.2
+   * - ``ring_*``, setup (``ring_shift``)
+     - 9433.7
+     - 9478.0
+     - 9495.7
+   * - ``ring_*``, hold (``ring_capture``)
+     - 51.9
+     - 109.8
+     - 97.6
+
+Every sign-off figure of this table is in ``sta.tsv``, and the
+stand-alone SDC on the netlist gives the same. The other tables of this
+record are those of the views as built.
 
 Every port
 ----------
@@ -310,6 +462,25 @@ What we ran
   full_clock_expanded``.
 - ``sta -threads 1`` on the read-back's SS wrapper, model and
   ``func_ss.sdc``, reporting the same four paths.
+- ``openroad -threads 3`` on a scratch copy of the timing view part of
+  ``flow/stages/views.tcl`` at SS, with the final database and SPEF and the
+  build's platform, once as the script was and once without any
+  ``set_driving_cell``, then the changed script itself with the flow's
+  thread count set to 3. Its model, clock arrival file and view SDC equal
+  those of the second session.
+- ``scripts/liberty_readback.py --corners ss`` on both SS models, with the
+  build's ``balta_frm_func_ss.sdc``, ``balta_frm_shift_ss.sdc`` and abstract
+  and ``--signoff`` set to sign-off's ``report.json``.
+- ``sta -threads 1`` on ``balta_frm.v`` and ``balta_frm.spef`` of the views
+  with ``balta_frm_func_ss.sdc`` as written (this gave ``standalone.txt``
+  again at every port), without the two clock-port driving cells and the
+  derates, and without every driving cell and the derates. Each session
+  wrote every port's slacks and reported the paths from ``txs_carrier[3]``,
+  ``txs_carrier[0]``, ``rxl4_data[14]``, ``rxl2_data[2]``, ``rxl0_data[0]``
+  and ``ring_si``. The same paths were reported on both read-back wrappers.
+- ``tests/cases/liberty_arc_slowed.py`` on the SS views without driving
+  cells, then the read-back on it. It failed as it must, with
+  ``func SS txl4_data[12]: setup slack -262.1 ps, below its budget``.
 
 Not checked
 -----------
@@ -322,6 +493,11 @@ Not checked
 - The models cover the ``func`` mode only. The ``shift`` read-back applies
   the shift budgets to functional arcs.
 - ``make own-view-cases`` was not run on this run's views, and the abstract
-  was not placed in a chip.
-- The read-back script still sets the driving cell that the input arcs
-  already hold (D). It was not changed here.
+  was not placed in a chip. Only the Liberty case was run, on the scratch
+  SS views without driving cells.
+- The views without driving cells were measured at SS only, on scratch
+  views from ``full11_c16``'s database. The TT and FF models were not
+  written again, and no ``make signoff`` has run with the change.
+- E is not removed. A view written with each driver's slew at the port but
+  without its delay (``set_input_transition`` in place of the driving
+  cell) was not tried.

@@ -54,14 +54,16 @@ if {[info exists ::env(VIEW_MODE)]} {
   file mkdir $views
 
   # CONSTRAINTS
-  # The clock ports' driving cell would count into every arc of the timing
-  # view, about 25 ps, so the view is written without it.
+  # The view is written without any driving cell. A driver's delay and its
+  # slew at the port count into the arcs of the timing view (about 25 ps at
+  # the clock ports), and the chip's timing adds its own driver again.
   set stream [open constraints/func.sdc]
   set text [read $stream]
   close $stream
   if {![regsub -line {^set_driving_cell .*\{clk ring_clk\}.*$} $text {} text]} {
     utl::error FLW 251 "No clock port driving cell found in constraints/func.sdc."
   }
+  regsub -all -line {^set_driving_cell .*$} $text {} text
   set stream [open $views/func_view.sdc w]
   puts $stream $text
   close $stream

@@ -144,11 +144,14 @@ and 32 carriers, run `synth_first`).
   the trunk nets carry 1,256 patches on M6/M7 (51.5 um), 10,678 on M2 to M5
   within 1 um of a pin and 24 farther out (1.3 um), which moves the trunk
   figure by under 0.01 points (`runs/trunk_parity.rst`).
-- The Liberty read-back sets the inputs' driving cell again, though the
-  models' input arcs already hold it: at SS that reads input setup 1.9 ps
-  worse and input hold 2.2 ps better than the models alone
-  (`runs/liberty_readback_full11.rst`). The read-back passed with it in
-  `full11_c16`, and the script was not changed.
+- The Liberty views are now written without driving cells, so the
+  read-back's drivers count once, but each input check is a single value
+  taken with no slew at the port. On scratch SS views from `full11_c16`'s
+  database the missing slew gives the read-back 2.0 to 3.9 ps more input
+  setup slack and 1.4 to 3.5 ps less input hold slack than the netlist at
+  the sample, lane and test inputs, and up to 7.2 ps more setup slack at
+  the ring inputs (`runs/liberty_readback_full11.rst`). No `make signoff`
+  has run with the change.
 - The kit has no antenna rules, so the antenna checks judge nothing.
 
 ## Running
