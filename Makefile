@@ -17,7 +17,7 @@ TIMED = flow/scripts/stage_time.sh $(REPORTS)/stage_times.txt
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all synth platform floorplan pdn scan place image cts route eco final views signoff signoff-run own-checks \
-  own-floorplan own-conformance own-slvt own-clock-slew own-clock-skew own-scan-shift own-reset-x own-inside own-cases own-view-cases route-image conformance-doc model test early check ci FORCE
+  own-floorplan own-conformance own-slvt own-clock-slew own-clock-skew own-scan-shift own-reset-x own-inside own-mutant-proofs own-cases own-view-cases route-image conformance-doc model test early check ci FORCE
 all: place
 
 # STAGE STAMPS
@@ -304,6 +304,15 @@ own-reset-x: $(BUILD)/synth.v
 own-inside:
 	python3 scripts/inside_sim.py
 
+# Proofs that mutants 91 and 15 of the sign-off mutants check change no
+# port. SymbiYosys takes its sources relative to the top of the checkout.
+MUTANT_PROOFS := build/own_checks/mutant_proofs
+
+own-mutant-proofs:
+	sby -f formal/mutant_91.sby proof -d $(MUTANT_PROOFS)/mutant_91_proof
+	sby -f formal/mutant_91.sby reach -d $(MUTANT_PROOFS)/mutant_91_reach
+	sby -f formal/mutant_15.sby proof -d $(MUTANT_PROOFS)/mutant_15_proof
+
 # Each own check on its bad input from tests/cases, where it must fail. The
 # scan and SLVT cases run on the placed database, the view cases on the
 # views. Each view case and each white-box case must also name what it
@@ -335,6 +344,12 @@ own-cases: $(BUILD)/4_place.odb $(BUILD)/5_cts.odb own-view-cases
 	! python3 scripts/inside_sim.py --patch tests/cases/write_cycle_reset_high.patch \
 	  > $(CASES)/write_cycle_reset_high.log
 	grep 'two write cycles in a row' $(CASES)/write_cycle_reset_high.log
+	! sby -f formal/mutant_91.sby fault -d $(CASES)/grant_entry_write_cycle_proof \
+	  > $(CASES)/grant_entry_write_cycle_proof.log
+	grep 'basecase: .*Assert failed in mutant_91: header_entry_equal' $(CASES)/grant_entry_write_cycle_proof.log
+	! sby -f formal/mutant_15.sby fault -d $(CASES)/drop_sum_bit2_stuck \
+	  > $(CASES)/drop_sum_bit2_stuck.log
+	grep 'basecase: .*Assert failed in mutant_15: drop_sum_equal' $(CASES)/drop_sum_bit2_stuck.log
 	DB=$(BUILD)/5_cts.odb PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(CASES)/reserved_track_wire.odb \
 	  $(OPENROAD) tests/cases/reserved_track_wire.tcl
 	! DB=$(CASES)/reserved_track_wire.odb PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(CONFORMANCE_LIBS)" \
@@ -375,6 +390,7 @@ model:
 test:
 	signoff run signoff/balta_frm.toml --only lock,design,bench,mutants,coverage -j 4
 	$(MAKE) own-inside
+	$(MAKE) own-mutant-proofs
 
 early: $(BUILD)/4_place.odb
 	signoff run signoff/balta_frm.toml --early $(BUILD)/4_place.odb
