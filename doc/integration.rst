@@ -9,21 +9,21 @@ timestamp. It runs on a 1.10592 GHz core clock, and a 50 MHz register ring
 configures it. Port behavior is given in the Balta-FRM interface and the
 design in the Balta-FRM specification.
 
-The block passed the sign-off command in run ``full11_c16``, one ``make
-signoff`` of commit 83bbe58 (RTL ade1057) in a fresh clone, with 29 checks
-passed. Its build folder was not empty. The stages up to global route were
-taken from the build of run ``full10_c16``, the last run from an empty build
-folder, by their content stamps, and the route stage and every stage after
-it ran again. The sign-off command's release run (``--release``) then passed
-on the same build at commit 240434f, which changes no flow behaviour against
-83bbe58, with 30 checks passed. Release 1.0 is still not signed off, because
-the project's conformance figure for trunk clock wiring on M6/M7 is 99.38%
-(103.8 um off) where the requirement is all of it, and the row
-``clock_trunk_layers`` stays open (see Open items). Each table names its
-run. The figures are ``full11_c16``'s, pin positions and the Liberty
-models' margins against sign-off included. Under Open items an earlier run
-is named where a figure is compared with it or a cause was traced on it.
-Figures that rest on the SRAM models are marked as estimates.
+The block passed the sign-off command in run ``full12_c16``, one ``make
+signoff`` of commit 240434f (RTL ade1057) in a fresh clone with an empty
+build folder, with 29 checks passed. Every database it wrote is byte for
+byte that of run ``full11_c16`` (83bbe58, the same flow), whose stages up to
+global route came from an earlier build, so the figures below, read on
+``full11_c16``, hold for ``full12_c16`` as well. The hand-off views are
+those that ``make views`` wrote at commit fafdb3d from ``full12_c16``'s
+final database, with the Liberty models free of driving cells, and the
+sign-off command's release run (``--release``) passed on that build at fafdb3d
+with 30 checks passed. Release 1.0 is still not signed off, because the project's
+conformance figure for trunk clock wiring on M6/M7 is 99.38% (103.8 um off)
+where the requirement is all of it, and the row ``clock_trunk_layers``
+stays open (see Open items). Each table names its run. Under Open items an
+earlier run is named where a figure is compared with it or a cause was
+traced on it. Figures that rest on the SRAM models are marked as estimates.
 
 Outline and pins
 ----------------

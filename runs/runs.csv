@@ -41,3 +41,5 @@ full10_c16,ade1057 (flow 968aaeb),ECO and leaf mend,0.0081,0.0,0.0059,,0,
 full10_c16,ade1057 (flow 968aaeb),sign-off (SIGNOFF PASS),0.003703,0.0,0.005913,,0,
 full11_c16,ade1057 (flow 83bbe58),ECO and leaf mend,0.0066,0.0,0.0067,,0,
 full11_c16,ade1057 (flow 83bbe58),sign-off (SIGNOFF PASS),0.002386,0.0,0.006735,,0,
+full12_c16,ade1057 (flow 240434f),ECO and leaf mend,0.0066,0.0,0.0067,,0,
+full12_c16,ade1057 (flow 240434f),sign-off (SIGNOFF PASS),0.002386,0.0,0.006735,,0,

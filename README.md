@@ -11,64 +11,64 @@ slot table, weights, delays and address map and reads back the status
 counters. The block is one flat level, `balta_frm`, on ASAP7 at 1.10592 GHz
 (904 ps), with full scan and clock gating, built for `NUM_CARRIERS` = 16.
 
-<img src="runs/full11_c16_route.png" width="150" alt="routed layout">
+<img src="runs/full12_c16_route.png" width="150" alt="routed layout">
 
-The picture is the routed design of run `full11_c16` (supply nets hidden): the
+The picture is the routed design of run `full12_c16` (supply nets hidden): the
 transmit banks along the north edge, the receive banks along the south edge,
 both rows against the east edge, and the lanes' logic along the west edge.
 
-**Status: SIGNOFF PASS, and the sign-off command's release run passed, but
-release 1.0 is not signed off: one requirement stays open, trunk clock
-wiring on M6/M7 at 99.38% against all of it.** Run `full11_c16`
-(`runs/full11_c16.rst`) is one `make signoff` of 83bbe58 (RTL ade1057) in a
-fresh clone, with the stages up to global route taken from `full10_c16`'s
-build by their content stamps. It gave `SIGNOFF PASS balta_frm: 29 passed;
+**Status: release 1.0 is not signed off. The sign-off command passes, from
+an empty build folder and in its release run, but one requirement stays
+open: trunk clock wiring on M6/M7 is 99.38% against all of it
+(`clock_trunk_layers`).** Run `full12_c16` (`runs/full12_c16.rst`) is one
+`make signoff` of 240434f (RTL ade1057) in a fresh clone with an empty
+build folder and an empty HOME. It gave `SIGNOFF PASS balta_frm: 29 passed;
 not applicable: frozen, antenna, rebuilt, levels, record`, with setup
-+2.4 ps at SS and hold +6.7 ps at FF. `signoff run signoff/balta_frm.toml
---release` then passed on the same build at 240434f, which changes no flow
-step's behaviour: `SIGNOFF PASS balta_frm: 30 passed; not applicable:
-frozen, antenna, rebuilt, levels`. The route stage splits the trunk pass by
-tree-level parity and repairs what the two passes leave, which took the
-trunk figure from 98.03% (318.3 um off M6/M7 in `full8_c16` and
-`full10_c16`) to 99.38% (103.8 um off). The last run from an empty build
-folder is `full10_c16` (968aaeb, the single trunk pass,
-`runs/full10_c16.rst`). The open item is `clock_trunk_layers` in
-`signoff/pending`, after five attempts (`runs/trunk_loss.rst`,
-`runs/trunk_parity.rst`, `runs/trunk_openings.rst`). The command's release
-bars do not judge it, the project's conformance check does. Every own check
-passed on `full11_c16`'s final database, and the targets below give its
-figures.
++2.4 ps at SS and hold +6.7 ps at FF, and every own check passed. Its
+databases are byte for byte those of `full11_c16` (83bbe58), which reused
+earlier stages. The release candidate is fafdb3d on that build: its views
+were written again from the same final database with the Liberty models
+now free of driving cells, and `signoff run signoff/balta_frm.toml
+--release` passed on it (`SIGNOFF PASS balta_frm: 30 passed; not
+applicable: frozen, antenna, rebuilt, levels`). The route stage splits
+the trunk pass by tree-level parity and repairs what the two passes leave,
+which took the trunk figure from 98.03% (318.3 um off M6/M7 in `full8_c16` and `full10_c16`) to 99.38%
+(103.8 um off). The open item `clock_trunk_layers` in `signoff/pending`
+names five attempts (`runs/trunk_loss.rst`, `runs/trunk_parity.rst`,
+`runs/trunk_openings.rst`). The command's release bars do not judge it, the
+project's conformance check does. The targets below give `full12_c16`'s
+figures, which equal `full11_c16`'s.
 
 ## Targets and measured results
 
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack +2.4 ps at SS, +154.1 at TT, +227.3 at FF in func | `full11_c16`, ade1057 (flow 83bbe58), make signoff |
-| hold | slack >= 0 | met: +6.7 ps at FF, +15.6 at TT, +20.5 at SS, in both modes | `full11_c16`, make signoff |
-| register clock-pin slew at TT | <= 60 ps | met: worst 33.0 ps, 0 of 17,778 pins over | `full11_c16`, make signoff |
-| port skew at port registers | as locked | core clock 28.8 ps at SS (at most 45.2 ps), passes at every corner in both modes | `full11_c16`, make signoff |
-| clock skew per clock, mode and corner | 90 ps (specification) | met: core clock 52.5 ps at SS and 39.6 ps at FF, ring clock 53.0 and 37.4 ps, both modes | `full11_c16`, own check |
-| clock-path transition limit | 60 ps at every clock-network pin | met: worst 45.2 ps at SS, 34.4 at TT, 31.5 at FF, 0 of 23,260 pins over, both modes | `full11_c16`, own check |
-| ring clock | 20 ns | met in func | `full11_c16` |
-| scan shift | 5 ns | met: setup +741.3 ps at SS, hold +6.7 ps at FF in shift | `full11_c16`, make signoff |
-| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full11_c16` |
-| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full11_c16`; `tb/carrier_capacity.py` |
-| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full11_c16`; `tb/carrier_capacity.py` |
-| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full11_c16` |
-| bench, gate simulation, mutants, coverage | pass | pass: 16 of 16 bench items, 24 of 24 gate-level runs (synthesized and final netlists), mutants (100%, 85.0% in control; 96.7% and 85.0% in the release run) and coverage | `full11_c16` |
-| equivalence, crossings, LVS, DRC | pass | pass (DRC on 113 of the die's 561 windows, as the command draws them) | `full11_c16` |
-| RTL comparison | pass | pass: 288 of 288 outputs, 17,784 of 17,787 registers proved, 3 compare points on 64 random runs of 20,000 cycles | `full11_c16` |
-| bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | `full11_c16`; in CI through `make test` |
-| SLVT share | <= 28% of instances | 5.43% of 891,145 instances (9.63% of logic cells) | `full11_c16`, own check |
-| static IR drop | <= 2% per rail | 0.96% on VDD (6.71 mV), 0.80% on VSS, workload at the 20 ns ring clock | `full11_c16`, make signoff |
-| clock wiring above the last stage on M6/M7 | all | 99.38% of 16,696.1 um, 103.8 um off (open, `clock_trunk_layers`); 98.03% in `full8_c16` and `full10_c16` | `full11_c16`, own check |
-| leaf clock wiring outside M2 to M5 | 0 um | met: 0.0 um on 2,217 leaf nets, after the ECO's leaf mend took eight leaves from 15.28 um to 0 | `full11_c16`, own check |
-| block shapes on reserved M6/M7 tracks | 0 | 0 on 1,887 tracks | `full11_c16`, own check |
-| padding on cells with five or more signal pins | every instance | 25,347 of 25,347 | `full11_c16`, own check |
-| starting utilization | 48% | 47.69% (die 160.92 x 321.84 um, 51,790 um2; core 156.60 x 317.52 um) | `full11_c16`, own check |
+| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack +2.4 ps at SS, +154.1 at TT, +227.3 at FF in func | `full12_c16`, 240434f (RTL ade1057), make signoff |
+| hold | slack >= 0 | met: +6.7 ps at FF, +15.6 at TT, +20.5 at SS, in both modes | `full12_c16`, make signoff |
+| register clock-pin slew at TT | <= 60 ps | met: worst 33.0 ps, 0 of 17,778 pins over | `full12_c16`, make signoff |
+| port skew at port registers | as locked | core clock 28.8 ps at SS (at most 45.2 ps), passes at every corner in both modes | `full12_c16`, make signoff |
+| clock skew per clock, mode and corner | 90 ps (specification) | met: core clock 52.5 ps at SS and 39.6 ps at FF, ring clock 53.0 and 37.4 ps, both modes | `full12_c16`, own check |
+| clock-path transition limit | 60 ps at every clock-network pin | met: worst 45.2 ps at SS, 34.4 at TT, 31.5 at FF, 0 of 23,260 pins over, both modes | `full12_c16`, own check |
+| ring clock | 20 ns | met in func | `full12_c16` |
+| scan shift | 5 ns | met: setup +741.3 ps at SS, hold +6.7 ps at FF in shift | `full12_c16`, make signoff |
+| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full12_c16` |
+| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full12_c16`; `tb/carrier_capacity.py` |
+| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full12_c16`; `tb/carrier_capacity.py` |
+| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full12_c16` |
+| bench, gate simulation, mutants, coverage | pass | pass: 16 of 16 bench items, 24 of 24 gate-level runs (synthesized and final netlists), mutants (100%, 85.0% in control) and coverage | `full12_c16` |
+| equivalence, crossings, LVS, DRC | pass | pass (DRC on 113 of the die's 561 windows, as the command draws them) | `full12_c16` |
+| RTL comparison | pass | pass: 288 of 288 outputs, 17,784 of 17,787 registers proved, 3 compare points on 64 random runs of 20,000 cycles | `full12_c16` |
+| bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | `full12_c16`; in CI through `make test` |
+| SLVT share | <= 28% of instances | 5.43% of 891,145 instances (9.63% of logic cells) | `full12_c16`, own check |
+| static IR drop | <= 2% per rail | 0.96% on VDD (6.71 mV), 0.80% on VSS, workload at the 20 ns ring clock | `full12_c16`, make signoff |
+| clock wiring above the last stage on M6/M7 | all | 99.38% of 16,696.1 um, 103.8 um off (open, `clock_trunk_layers`); 98.03% in `full8_c16` and `full10_c16` | `full12_c16`, own check |
+| leaf clock wiring outside M2 to M5 | 0 um | met: 0.0 um on 2,217 leaf nets, after the ECO's leaf mend took eight leaves from 15.28 um to 0 | `full12_c16`, own check |
+| block shapes on reserved M6/M7 tracks | 0 | 0 on 1,887 tracks | `full12_c16`, own check |
+| padding on cells with five or more signal pins | every instance | 25,347 of 25,347 | `full12_c16`, own check |
+| starting utilization | 48% | 47.69% (die 160.92 x 321.84 um, 51,790 um2; core 156.60 x 317.52 um) | `full12_c16`, own check |
 | planned size | 85,000 cells at synthesis (the requirements' first estimate was about 50,000) | 84,113 at synthesis, 86,159 after placement (ceiling 170,000) | `synth_first`, `place_c16` |
-| scan chains | 16: 13 core chains balanced to within one flop, 3 ring chains | 13 core chains of 1,193 or 1,194 flops, 3 ring chains of 752 or 753, taken leaf by leaf; all 17,778 flops shift in simulation | `full11_c16`, own checks |
-| router DRC | 0 | 0 violations after detailed routing and after the ECO | `full11_c16` |
+| scan chains | 16: 13 core chains balanced to within one flop, 3 ring chains | 13 core chains of 1,193 or 1,194 flops, 3 ring chains of 752 or 753, taken leaf by leaf; all 17,778 flops shift in simulation | `full12_c16`, own checks |
+| router DRC | 0 | 0 violations after detailed routing and after the ECO | `full12_c16` |
 
 The SRAM figures rest on the abstract, typical-only fakeram model and are
 estimates. The planned size was corrected from the requirements' estimate of
@@ -91,7 +91,8 @@ and 32 carriers, run `synth_first`).
   (`runs/trunk_openings.rst`). Keeping every pair of nets' openings apart
   would take five to nine passes, and M5 openings with no margin along the
   track still leave 2,567 pairs of nets with touching openings. The split
-  lengthened the route stage to 3 h 15 min in `full11_c16`.
+  lengthened the route stage from 75 min in `full8_c16` to 2 h 30 min in
+  `full12_c16`.
 - The flow reads the constraints with SS and FF loaded together, and the
   port budgets then refer to another register than in sign-off's
   one-corner sessions: on the worst setup path of `full8_c16` sign-off read
@@ -114,7 +115,8 @@ and 32 carriers, run `synth_first`).
   base and the store, which sit behind registers that carry two names
   (`runs/full3b_c16.rst`). It passed in `full2_c16`, alone on
   `full3b_c16`'s database, in `full5_c16` (1,398 s), `full8_c16`
-  (1,214 s), `full10_c16` (1,635 s) and `full11_c16` (1,698 s), each with
+  (1,214 s), `full10_c16` (1,635 s), `full11_c16` (1,698 s) and
+  `full12_c16` (1,102 s), each with
   `patience = 3` and the side parts of `make signoff` on three threads.
 - Mutants that survive the sign-off bench change nothing that a port can
   show, and the set depends on which equivalence proofs end in time. In
@@ -124,8 +126,9 @@ and 32 carriers, run `synth_first`).
   and 101 (the `frm_store` pair select, which loads at the end of a release
   cycle and is loaded again before it is read); its release run also left
   15 (bit 3 of the receive FIFO drop sum, which never exceeds 5). In
-  `full8_c16` 110 survived in place of 101. The sign-off bench may not reach
-  inside the design, so the own white-box bench (`make own-inside`,
+  `full8_c16` and `full12_c16` 110 survived in place of 101, and the
+  release run on `full12_c16`'s build also left 15. The sign-off bench
+  may not reach inside the design, so the own white-box bench (`make own-inside`,
   `runs/inside_bench.rst`) asserts on those registers: it fails on the
   patches of mutants 97, 101 and 110 and passes on the RTL. Mutants 91 and
   15 change no register value that the design can reach, so no assertion
@@ -154,8 +157,10 @@ and 32 carriers, run `synth_first`).
   database the missing slew gives the read-back 2.0 to 3.9 ps more input
   setup slack and 1.4 to 3.5 ps less input hold slack than the netlist at
   the sample, lane and test inputs, and up to 7.2 ps more setup slack at
-  the ring inputs (`runs/liberty_readback_full11.rst`). No `make signoff`
-  has run with the change.
+  the ring inputs (`runs/liberty_readback_full11.rst`). The views of the
+  release candidate were written with the change by `make views` on
+  `full12_c16`'s final database, and their read-back passed
+  (`runs/full12_c16.rst`); no whole `make signoff` has run with it.
 - The kit has no antenna rules, so the antenna checks judge nothing.
 
 ## Running
@@ -181,15 +186,14 @@ inputs changes.
 `signoff run signoff/balta_frm.toml` (every group, both modes, SS, TT and FF),
 the project's own checks, the routed picture and the hand-off views side by
 side, and fails if any of them fails. `make signoff SIGNOFF_FLAGS=--record`
-also renews `runs/signoff.csv`. In run `full8_c16`, with nothing else on
-the 15 cores, the stages took 2 h 15 min to the GDS: 5 min to placement,
-9 for the tree, 8 for global routing, 75 for the trunk pass and detailed
-routing, 31 for the ECO with its leaf mend and 6 for the final stage and
-GDS; the whole `make signoff` took 2 h 52 min. That was with the single
-trunk pass. The split trunk passes of `full11_c16` took the route stage to
-3 h 15 min (11,705 s, beside two trials on three cores). The
-sign-off command then runs on eight cores, with the own checks, the
-picture and the views beside it on three threads each. The block is one flat level, so the command's timing is
+also renews `runs/signoff.csv`. In run `full12_c16`, from an empty build
+folder, the stages took 3 h 38 min to the GDS: 7 min to placement, 10 for
+the tree, 8 for global routing, 2 h 30 min for the three trunk passes and
+detailed routing, 36 for the ECO with its leaf mend and 7 for the final
+stage and GDS; the whole `make signoff` took 4 h 13 min. With the single
+trunk pass of `full8_c16` the route stage had taken 75 min. The sign-off
+command runs on eight cores, with the own checks, the picture and the
+views beside it on three threads each. The block is one flat level, so the command's timing is
 already flat and no separate flat-timing script is needed. The own checks, each also a
 target of its own:
 
