@@ -156,5 +156,3 @@ Not run
 
 - The stages up to global route, which came from ``full10_c16``'s build.
   So this is not a run from an empty build folder.
-- The integration notes and the conformance report still give
-  ``full8_c16``'s figures.
