@@ -60,7 +60,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   set stream [open constraints/func.sdc]
   set text [read $stream]
   close $stream
-  if {![regsub -line {^set_driving_cell .*\{clk ring_clk\}.*$} $text {} text]} {
+  if {![regexp -line {^set_driving_cell .*\{clk ring_clk\}.*$} $text]} {
     utl::error FLW 251 "No clock port driving cell found in constraints/func.sdc."
   }
   regsub -all -line {^set_driving_cell .*$} $text {} text
