@@ -148,7 +148,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sum
 eco: $(BUILD)/6_eco.odb
 
 $(STAMPS)/eco.sum: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$(BUILD)/6_route.odb flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/mend_hold.tcl flow/scripts/extract_session.tcl flow/scripts/split_clock_leaves.tcl flow/scripts/eco_route.tcl flow/scripts/leaf_mend_session.tcl flow/scripts/clock_trunk_route.tcl flow/stages/eco.tcl constraints/func.sdc,)
+	$(call stamp,$(BUILD)/6_route.odb flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/mend_hold.tcl flow/scripts/extract_session.tcl flow/scripts/split_clock_leaves.tcl flow/scripts/eco_route.tcl flow/scripts/leaf_mend_session.tcl flow/scripts/trunk_mend_session.tcl flow/scripts/clock_trunk_route.tcl flow/stages/eco.tcl constraints/func.sdc,)
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sum
 	rm -f $@

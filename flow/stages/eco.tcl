@@ -308,12 +308,63 @@ if {[catch {exec openroad -no_init -no_splash -exit -threads $::route_threads -l
       flow/scripts/leaf_mend_session.tcl >@ stdout 2>@ stderr} message] || ![file exists $build_dir/6_eco_mended.odb]} {
   utl::warn FLW 262 "The leaf mend failed, so the leaves keep their wires: $message"
   utl::report "figure eco leaf_mend_applied 0"
-  file rename -force $build_dir/6_eco_unmended.odb $build_dir/6_eco.odb
-  file copy -force $spef $build_dir/6_eco.spef
+  set design $build_dir/6_eco_unmended.odb
 } else {
   utl::report "figure eco leaf_mend_applied 1"
   file delete $build_dir/6_eco_unmended.odb
-  file rename -force $build_dir/6_eco_mended.odb $build_dir/6_eco.odb
+  set design $build_dir/6_eco_mended.odb
+}
+
+# TRUNK MEND
+# Trunk nets with wiring off M6/M7 farther than 1 um from their pins are
+# routed again on guides lifted from their own wires, with M2 to M5 fenced
+# off round them, in sessions of their own
+# (flow/scripts/trunk_mend_session.tcl). A session takes the nets whose pin
+# openings touch no other's; the next one takes those left, at most three
+# in all. A session that leaves a violation or an open net, or no less
+# wiring off M6/M7, writes nothing, and the design keeps the wires of the
+# sessions before it. In a trial on run full12_c16's ECO database the
+# first session took the trunk wiring off M6/M7 from 103.8 to 85.5 um, and
+# moved setup at SS by -0.14 ps and hold at FF by -0.21 ps on the flow's
+# extraction (runs/trunk_mend.rst).
+set mend_passes 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set out $build_dir/6_eco_trunk$pass.odb
+  file delete $out $out.left
+  set ::env(MEND_DB) $design
+  set ::env(MEND_OUT) $out
+  set ::env(MEND_PASS) $pass
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $::route_threads -log $build_dir/logs/trunk_mend_$pass.log \
+        flow/scripts/trunk_mend_session.tcl >@ stdout 2>@ stderr} message]} {
+    utl::warn FLW 273 "Trunk mend session $pass wrote nothing, so its nets keep their wires: $message"
+    file delete $out $out.left
+    break
+  }
+  if {![file exists $out.left]} {
+    utl::warn FLW 274 "Trunk mend session $pass ended without its count of nets left out."
+    file delete $out
+    break
+  }
+  set stream [open $out.left]
+  set left [string trim [read $stream]]
+  close $stream
+  file delete $out.left
+  if {![file exists $out]} {
+    break
+  }
+  file delete $design
+  set design $out
+  set mend_passes $pass
+  if {$left == 0} {
+    break
+  }
+}
+utl::report "figure eco trunk_mend_sessions $mend_passes"
+
+file rename -force $design $build_dir/6_eco.odb
+if {$design eq "$build_dir/6_eco_unmended.odb"} {
+  file copy -force $spef $build_dir/6_eco.spef
+} else {
   extract_file $build_dir/6_eco.odb $build_dir/6_eco.spef
 }
 
