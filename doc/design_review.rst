@@ -263,9 +263,13 @@ of counted cells, and with four signal pins they need no padding.
        SRAM pins instead of taking its target from them. The own clock-skew
        check reports each SRAM pin against its channel registers. SRAM path
        figures stay estimates on the abstract model.
-     - not covered yet. In ``tree3_c16`` the latest sink was an ungated
-       time base register, and no run reports SRAM pins against their
-       channel registers
+     - In part. In ``tree3_c16`` the latest sink was an ungated time base
+       register. The own clock-skew check reports the SRAM clock pins'
+       arrivals beside the registers': in ``full12_c16`` (``func``, core
+       clock) 355.0 to 376.3 ps at SS against 339.1 to 391.6 ps at the
+       registers, and 220.7 to 229.3 ps at FF against 202.8 to 242.5 ps, so
+       no bank is the clock's latest sink there. No check reports each SRAM
+       pin against its own channel registers
    * - T3
      - The specification states that the timer passes no rising edge
        through a gate whose test enable is held at 1, and ``shift`` holds
@@ -371,8 +375,12 @@ of counted cells, and with four signal pins they need no padding.
        trunk net as close to them as the layout allows.
      - ``tree3_c16`` shows the case: insertion delay 348.2 to 422.9 ps at
        SS on global routes, and on its worst hold pair the derates on about
-       350 ps of uncommon path add about 35 ps. No insertion budget is set
-       yet
+       350 ps of uncommon path add about 35 ps. The own clock-skew check
+       reports insertion delay per clock, mode and corner: in ``full12_c16``
+       339.1 to 391.6 ps at SS and 202.8 to 242.5 ps at FF for the core
+       clock, 338.3 to 391.3 and 204.8 to 242.2 ps for the ring clock, the
+       same in both modes. No insertion budget is set, and no check
+       reports the uncommon latency of the worst paths
    * - T7
      - The derivation gives hold no figure beyond the 3,604 buffers of
        ``full2_c16``, and the specification states that the tree stage's
@@ -494,5 +502,10 @@ of counted cells, and with four signal pins they need no padding.
        on the global routes after the split. The plan says which leaves
        break the 30 um rule and why.
      - ``tree2_c16`` (2 leaves split) and ``tree3_c16`` (1 split, 1 moved),
-       whose skews on global routes include the split. Neither record
-       explains the leaves that break the 30 um rule
+       whose skews on global routes include the split. On ``full12_c16``'s
+       final database ``runs/trials/leaf_rule.tcl`` finds 2,217 leaves, none
+       over 16 registers and four with a register beyond 30 um of the
+       buffer: ``clknet_leaf_97_clk_regs`` (37.9 um),
+       ``clknet_leaf_133_clk_regs`` (35.5 um), ``net20203`` (31.0 um) and
+       ``net20204`` (38.7 um), Manhattan distance between pin centres. No
+       record explains why they break the rule
