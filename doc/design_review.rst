@@ -488,7 +488,9 @@ of counted cells, and with four signal pins they need no padding.
        parity and a repair pass, ``full11_c16`` has 99.38% on M6/M7
        (103.8 um off), and what is left runs through the openings of
        neighbouring pins of the same pass (runs/trunk_openings.rst). The
-       plan still gives no trunk wire demand against the free
+       ECO's trunk mend routes those nets again with M2 to M5 fenced round
+       their pins, and ``full13_c16`` has 99.54% (75.8 um off,
+       runs/trunk_mend.rst). The plan still gives no trunk wire demand against the free
        double-spaced capacity
    * - T11
      - Twin buffers for ungated leaves that cross a bank or reach beyond 60

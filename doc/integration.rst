@@ -9,17 +9,15 @@ timestamp. It runs on a 1.10592 GHz core clock, and a 50 MHz register ring
 configures it. Port behavior is given in the Balta-FRM interface and the
 design in the Balta-FRM specification.
 
-The block passed the sign-off command in run ``full12_c16``, one ``make
-signoff`` of commit 240434f (RTL ade1057) in a fresh clone with an empty
-build folder, with 29 checks passed. Every database it wrote is byte for
-byte that of run ``full11_c16`` (83bbe58, the same flow), whose stages up to
-global route came from an earlier build, so the figures below, read on
-``full11_c16``, hold for ``full12_c16`` as well. The hand-off views are
-those that ``make views`` wrote at commit fafdb3d from ``full12_c16``'s
-final database, with the Liberty models free of driving cells, and the
-sign-off command's release run (``--release``) passed on that build at fafdb3d
-with 30 checks passed. Release 1.0 is still not signed off, because the project's
-conformance figure for trunk clock wiring on M6/M7 is 99.38% (103.8 um off)
+The block passed the sign-off command in run ``full13_c16``, one ``make
+signoff`` of commit c8ed670 (RTL ade1057) in a fresh clone, with 29 checks
+passed. Its stages up to the route were taken by content from run
+``full12_c16``, which built them from an empty build folder, and the ECO,
+final stage, views and sign-off ran again. The hand-off views are those
+that this run wrote from its final database, and the sign-off command's
+release run (``--release``) is recorded in the run record of
+``full13_c16``. Release 1.0 is still not signed off, because the project's
+conformance figure for trunk clock wiring on M6/M7 is 99.54% (75.8 um off)
 where the requirement is all of it, and the row ``clock_trunk_layers``
 stays open (see Open items). Each table names its run. Under Open items an
 earlier run is named where a figure is compared with it or a cause was
@@ -110,39 +108,39 @@ balanced to that arrival.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run ``full11_c16``, sign-off)
+   * - figure (run ``full13_c16``, sign-off)
      - SS
      - TT
      - FF
    * - ``clk`` mean arrival at the port registers
-     - 336.1 ps
+     - 336.2 ps
      - 251.3 ps
-     - 203.8 ps
+     - 203.9 ps
    * - ``clk`` port skew (612 port registers)
-     - 28.8 ps
-     - 24.9 ps
-     - 22.9 ps
+     - 29.0 ps
+     - 25.1 ps
+     - 23.1 ps
    * - ``ring_clk`` mean arrival at the port registers
-     - 327.2 ps
+     - 327.1 ps
      - 244.3 ps
      - 198.6 ps
    * - ``ring_clk`` port skew (14 port registers)
-     - 40.4 ps
+     - 40.5 ps
      - 33.5 ps
      - 29.1 ps
 
-The sign-off command reports a core clock skew of 54.4 ps and a latency of
-336.1 ps at SS. At TT no register clock pin is over the 60 ps slew limit
+The sign-off command reports a core clock skew of 54.6 ps and a latency of
+336.2 ps at SS. At TT no register clock pin is over the 60 ps slew limit
 (worst 33.0 ps of 17,778).
 
 The own clock-skew check measures the insertion delay and the spread of
-arrivals over every register and SRAM clock pin. On run ``full11_c16``'s
-final database the core clock arrives between 339.1 and 391.6 ps at SS
-(52.5 ps of skew) and between 202.8 and 242.5 ps at FF (39.6 ps), and the
-ring clock between 338.3 and 391.3 ps at SS (53.0 ps) and 204.8 and
-242.2 ps at FF (37.4 ps), in both modes, within the specification's 90 ps
-budget. The SRAM clock pins arrive between 355.0 and 376.3 ps at SS and
-220.7 and 229.3 ps at FF. Every clock-network pin is within the 60 ps
+arrivals over every register and SRAM clock pin. On run ``full13_c16``'s
+final database the core clock arrives between 338.9 and 391.9 ps at SS
+(53.0 ps of skew) and between 202.6 and 242.7 ps at FF (40.1 ps), and the
+ring clock between 338.1 and 391.3 ps at SS (53.2 ps) and 204.6 and
+242.2 ps at FF (37.6 ps), in both modes, within the specification's 90 ps
+budget. The SRAM clock pins arrive between 355.3 and 376.3 ps at SS and
+221.0 and 229.3 ps at FF. Every clock-network pin is within the 60 ps
 clock-path limit at every corner (worst 45.2 ps at SS).
 
 Resets
@@ -270,8 +268,8 @@ timed with a ``BUFx2_ASAP7_75t_L`` and 4 fF, and both resets are held high,
 so the tester must keep them inactive while it shifts. Every output is driven
 by a register, and every port has a buffer of its own.
 
-With these budgets run ``full11_c16`` passed sign-off with setup at +2.4 ps
-(SS) and hold at +6.7 ps (FF) in the functional mode, and setup at
+With these budgets run ``full13_c16`` passed sign-off with setup at +3.4 ps
+(SS) and hold at +6.4 ps (FF) in the functional mode, and setup at
 +741.3 ps (SS) in shift. Paths into and out of the SRAMs are part of these
 figures, so they are estimates (see SRAM estimates).
 
@@ -286,7 +284,7 @@ at its 20 ns period.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run ``full11_c16``, TT)
+   * - figure (run ``full13_c16``, TT)
      - value
    * - total power (estimate)
      - 64.5 mW
@@ -338,7 +336,7 @@ across the whole block for the chip's own routing. With the kit's 64 nm
 pitch on both layers that is one reserved track every 256 nm, horizontal on
 M6 at y = 0.016 + 0.256 k um and vertical on M7 at x = 0.016 + 0.256 k um
 from the die origin: 1,258 on M6 and 629 on M7. The block places no shape on
-them (run ``full11_c16``, Balta-FRM rule conformance), and the abstract leaves
+them (run ``full13_c16``, Balta-FRM rule conformance), and the abstract leaves
 them open. Note that nets routed there run beside the block's M6 and M7
 wiring, clock trunks included, and that coupling is not in the block's
 timing models.
@@ -355,7 +353,7 @@ than 1,194. Chains 13 to 15 hold the 2,258 ring flops. A full load takes
 .. list-table::
    :header-rows: 1
 
-   * - chains (run ``full11_c16``)
+   * - chains (run ``full13_c16``)
      - clock
      - flops per chain
    * - 0 to 12
@@ -365,7 +363,7 @@ than 1,194. Chains 13 to 15 hold the 2,258 ring flops. A full load takes
      - ``ring_clk``
      - 752 or 753
 
-The scan shift simulation of run ``full11_c16`` shifted a pattern through all
+The scan shift simulation of run ``full13_c16`` shifted a pattern through all
 16 chains of the final netlist, 17,778 flops in all. Within each chain the
 flops of one clock leaf follow each other, so a chain's order is not its
 placement order.
@@ -457,7 +455,7 @@ path instead. The port budgets count from the mean clock arrival at the
 registers (the Timing budgets section of the Balta-FRM specification), so
 an input delay that carries a budget is the budget plus that corner's mean
 arrival, and an output delay is the budget minus it. On the final database
-of run ``full11_c16`` the views give these arrivals (the views'
+of run ``full13_c16`` the views give these arrivals (the views'
 ``balta_frm_CORNER_clock_arrival.txt``, measured without the clock ports'
 driving cell, as the models' arcs are):
 
@@ -469,13 +467,13 @@ driving cell, as the models' arcs are):
      - TT
      - FF
    * - ``core_clk`` at ``clk``
-     - 329.6 ps
+     - 329.7 ps
      - 247.0 ps
      - 200.7 ps
    * - ``ring_clk`` at ``ring_clk``
      - 319.1 ps
      - 239.1 ps
-     - 194.9 ps
+     - 194.8 ps
 
 The arcs hold nominal delays. ``write_timing_model`` leaves out the 5% OCV
 derate, and each clock-to-output arc has one table, from the late analysis,
@@ -539,54 +537,55 @@ each with the run that measured it. The clock-layer item is also in the
 Balta-FRM rule conformance.
 
 - Clock wiring above the last buffer level off M6/M7
-  (``clock_trunk_layers``): 103.8 of 16,696.1 um (99.38% on M6/M7) in
-  ``full11_c16``, after five attempts (318.3 um, 98.03%, in ``full8_c16``
-  and ``full10_c16``). The route stage routes the trunk first, in fenced
-  passes of its own for even and odd tree levels and a repair pass. After
-  the two level passes of ``full11_c16`` every trunk segment over 0.4 um off
-  M6/M7 crosses another net's opening of the same pass, mostly in columns of
-  clock gates and their root buffers whose M5 openings join across rows.
-  Keeping every pair of nets' openings apart would take five to nine
-  passes, and on ``full11_c16``'s trunk pins M5 openings with no margin
-  along the track still leave 2,567 pairs of nets whose openings touch. The
-  split lengthened the route stage to 3 h 15 min in ``full11_c16``.
+  (``clock_trunk_layers``): 75.8 of 16,643.1 um (99.54% on M6/M7) in
+  ``full13_c16``, after six attempts (103.8 um in ``full11_c16`` and
+  ``full12_c16``, 318.3 um in ``full8_c16``). The route stage routes the
+  trunk first, in fenced passes of its own for even and odd tree levels and
+  a repair pass. After the two level passes of ``full11_c16`` every trunk
+  segment over 0.4 um off M6/M7 crosses another net's opening of the same
+  pass, mostly in columns of clock gates and their root buffers whose M5
+  openings join across rows. The ECO's trunk mend then routes the nets
+  still off M6/M7 again with M2 to M5 fenced round their pins, in three
+  sessions (103.8 to 85.5, 80.9 and 75.8 um). What it leaves needs a free
+  track between two routed wires, which a fence cannot close because it
+  must keep its spacing from both. The parity split lengthened the route
+  stage to 2 h 30 min and the mend the ECO stage by 51 min.
 - The flow's sessions read the constraints with SS and FF loaded together,
   so the port budgets refer to another register than in sign-off's
   one-corner sessions. This cause was traced on ``full8_c16``, where it made
   the whole 5.9 ps by which sign-off read the worst setup path below the
   ECO, and it stays. The ECO now repairs setup to a 6 ps floor on its own
-  extraction, which covers that step. In ``full11_c16`` the ECO and the
-  final stage read +6.6 ps at SS on the worst setup path (``txs_carrier[3]``
-  to ``u_tx/u_builder/hold_base[9]``) and sign-off +2.4 ps on the same path,
-  a step of 4.2 ps, and the ECO made no setup repair.
+  extraction, which covers that step. In ``full13_c16`` the ECO read
+  +7.1 ps at SS on the worst setup path (``txs_carrier[3]`` to
+  ``u_tx/u_builder/hold_base[9]``) and sign-off +3.4 ps on the same path,
+  a step of 3.7 ps, and the ECO made no setup repair.
 - The ECO's detailed route walks the whole die in its first pass, whatever
-  it routes. In ``full11_c16`` its incremental route took 873 s for 25
-  nets, 12 min 53 s of it in the first pass, and the leaf mend 818 s for
-  eight leaves, 11 min 15 s of it in the first pass. The run was held to
-  twelve of the machine's cores at the time.
+  it routes. In ``full13_c16`` its incremental route took 901 s for 25
+  nets, 13 min 1 s of it in the first pass, the leaf mend 801 s for eight
+  leaves, and the three trunk mend sessions 925, 848 and 896 s.
 - Rows of the design review of the tree plan have no fix of their own yet:
   T1 (port registers against their mean, where sign-off's port check reads
-  28.8 ps against 45.2 ps at SS in ``full11_c16``), T2 (the worst hold
-  endpoint at FF, +6.7 ps in ``full11_c16``, is a TX bank data input whose
-  clock pin arrives 44.2 ps after the launching register's), T3, T5, T6,
+  29.0 ps against 45.2 ps at SS in ``full13_c16``), T2 (the worst hold
+  endpoint at FF, +6.4 ps in ``full13_c16``, is a TX bank data input whose
+  clock pin arrives 44.5 ps after the launching register's), T3, T5, T6,
   T7, T10 and T11. T4 is fixed in part by the scan restitch and T8 by the
   gate-leaf buffers.
 - The RTL comparison failed in ``full_c16`` and ``full3b_c16``, both on a
   loaded machine, each time on the same 36 registers of the receive time
   base and the store, which sit behind registers that carry two names. It
   passed in ``full2_c16`` (alone on ``full3b_c16``'s database),
-  ``full5_c16``, ``full8_c16``, ``full10_c16`` and ``full11_c16``
-  (1,698 s, and 1,711 s in the release run).
+  ``full5_c16``, ``full8_c16``, ``full10_c16``, ``full11_c16``
+  (1,698 s), ``full12_c16`` (1,102 s) and ``full13_c16`` (1,004 s).
 - Three mutants of the control draw survive the sign-off bench in
-  ``full11_c16`` (91, 97 and 101), and in the release run mutant 15 of the
-  draw over all modules survived as well. None changes anything that a port
+  ``full13_c16`` (91, 97 and 110, where ``full11_c16`` had 91, 97 and 101),
+  and in the release runs of ``full11_c16`` and ``full12_c16`` mutant 15 of
+  the draw over all modules survived as well. None changes anything that a port
   can show. Mutant 91 loads the arbiter's grant entry in a cycle in which
   nothing reads it, and mutant 97 changes the reset value of a lane's
   marker count, which is loaded before it is read. The own white-box bench
-  (``make own-inside``) fails on mutant 97. Mutants 101 and 15 were proved
-  equivalent to the RTL in ``full8_c16``, and mutant 15 also in
-  ``full11_c16``'s own sign-off, so the set depends on which equivalence
-  proofs end in time.
+  (``make own-inside``) fails on mutants 97, 101 and 110. Mutants 101 and
+  15 were proved equivalent to the RTL in ``full8_c16`` and ``full13_c16``,
+  so the set depends on which equivalence proofs end in time.
 - From a random start the RTL's own assertion in the receive time base
   fails before the reset has acted, because the reset synchronizer can
   start out of reset. The white-box bench turns assertions off until the
@@ -600,12 +599,12 @@ Balta-FRM rule conformance.
   under 0.01 points. That count was made with a short DEF reading, not by
   the check.
 
-These were not checked, or only in part, in ``full11_c16``:
+These were not checked, or only in part, in ``full13_c16``:
 
-- The stages up to global route were not run again. They were taken from
-  ``full10_c16``'s build, which ran them from an empty build folder.
+- The stages up to the route were not run again. They were taken from
+  ``full12_c16``'s build, which ran them from an empty build folder.
 - The kit has no antenna rules, so the antenna checks judge nothing.
-- The DRC deck ran on 113 of the die's 561 windows, and 74,565 markers in 13
+- The DRC deck ran on 113 of the die's 561 windows, and 74,543 markers in 13
   rules that stock blocks break too were not judged.
 - The RTL comparison is not a full proof: 3 of 54,733 compare points rest on
   64 random runs of 20,000 cycles.

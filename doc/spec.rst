@@ -478,7 +478,8 @@ pin is over the clock-path limit at any corner, and 8 gate and buffer
 inputs on one leaf of the gate tree are over it at SS, by up to 2.5 ps.
 Routed, with every tree buffer that drives a gate made a BUFx12f and the
 scan chains taken leaf by leaf, in run ``full11_c16``: 52.5 ps of core clock
-skew at SS and 39.6 ps at FF, 53.0 and 37.4 ps for the ring clock, the
+skew at SS and 39.6 ps at FF, 53.0 and 37.4 ps for the ring clock (53.0,
+40.1, 53.2 and 37.6 ps after the trunk mend below, run ``full13_c16``), the
 worst clock-network pin at 45.2 ps at SS, and 1,989 hold buffers from the
 tree stage's repair (4,691 endpoints under its 15 ps margin).
 
@@ -494,6 +495,19 @@ violation. In run ``full11_c16`` 99.38% of the trunk wiring lies on M6/M7
 last round the ECO routes again, alone and held to M2 to M5, every leaf
 that the detailed router took above M5 (eight leaves and 15.28 um in run
 ``full11_c16``, none left).
+
+The ECO then mends the trunk nets that still run off M6/M7 more than 1 um
+from their pins, longest first, in up to three sessions. A session takes
+only nets whose pin openings do not touch, removes their wires and routes
+them again on guides lifted from their own wires, with every off-layer
+segment moved to M6 and M7. M4 and M5 are fenced off except round the
+pins and along the net's own M6/M7 guides, and M2 and M3 except close
+round the pins. A session is kept only when it ends with no violation and
+no open net and lowers the wiring off M6/M7. In run ``full13_c16`` the
+three sessions took the trunk from 103.8 um off to 85.5, 80.9 and 75.8 um
+(99.54% on M6/M7). What is left needs a free track between two routed
+wires, which the fence cannot close, because it must keep its spacing from
+both.
 
 Clock-path transition limit
 """""""""""""""""""""""""""

@@ -7,11 +7,11 @@ balta_frm,core_area_um2,49723.6
 balta_frm,die_area_um2,51790.5
 balta_frm,excepted_endpoints,9054
 balta_frm,exceptions,21
-balta_frm,hold_slack_ns,0.006735
+balta_frm,hold_slack_ns,0.006371
 balta_frm,max_delays_ns,10.904
 balta_frm,period_ns,0.904
-balta_frm,power_mw,64.5281
-balta_frm,setup_slack_ns,0.002386
+balta_frm,power_mw,64.5293
+balta_frm,setup_slack_ns,0.003374
 balta_frm,synth_cells,84380
 balta_frm,timed_endpoints,75157
-balta_frm,wire_length_um,641175
+balta_frm,wire_length_um,641174

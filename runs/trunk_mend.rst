@@ -144,11 +144,43 @@ times, each time with a fresh router, on the nets still off M6/M7
 (c8ed670). A session writes its database only when the router ends with no
 violation, every picked net is joined, and the trunk wiring off M6/M7 over
 all trunk nets is less than before. The second and third sessions had not
-been tried when the flow took them; run ``full13_c16`` is the first to run
-them.
+been tried when the flow took them. Run ``full13_c16`` ran all three on
+``full12_c16``'s routed database, and each was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - nets picked of those off
+     - trunk off M6/M7
+     - picked nets
+     - time
+   * - 1
+     - 60 of 98
+     - 103.81 to 85.47 um
+     - 72.98 to 54.65 um
+     - 925 s
+   * - 2
+     - 43 of 73
+     - 85.47 to 80.94 um
+     - 62.31 to 57.77 um
+     - 848 s
+   * - 3
+     - 36 of 64
+     - 80.94 to 75.75 um
+     - 60.31 to 55.13 um
+     - 896 s
+
+The first session gave the figures of trial 4. The later ones gain about
+5 um each, and most of the nets that they pick keep their hops, such as
+``clknet_leaf_41_clk`` (1.119 um) and
+``u_rx/g_lane[3].u_lane/g_entry[0].entry_clk_clone_4`` (1.083 um) in both
+the second and the third. That is the case above, so more sessions would
+not close the figure. Sign-off read setup +3.4 ps at SS and hold +6.4 ps at
+FF on the mended design (``runs/full13_c16.rst``).
 
 Not measured
 ------------
 
-- The second and third sessions, before ``full13_c16``.
+- More than three sessions.
 - Trials 1, 2 and 5 wrote no database. Their figures are from their logs.

@@ -11,64 +11,67 @@ slot table, weights, delays and address map and reads back the status
 counters. The block is one flat level, `balta_frm`, on ASAP7 at 1.10592 GHz
 (904 ps), with full scan and clock gating, built for `NUM_CARRIERS` = 16.
 
-<img src="runs/full12_c16_route.png" width="150" alt="routed layout">
+<img src="runs/full13_c16_route.png" width="150" alt="routed layout">
 
-The picture is the routed design of run `full12_c16` (supply nets hidden): the
+The picture is the routed design of run `full13_c16` (supply nets hidden): the
 transmit banks along the north edge, the receive banks along the south edge,
 both rows against the east edge, and the lanes' logic along the west edge.
 
-**Status: release 1.0 is not signed off. The sign-off command passes, from
-an empty build folder and in its release run, but one requirement stays
-open: trunk clock wiring on M6/M7 is 99.38% against all of it
-(`clock_trunk_layers`).** Run `full12_c16` (`runs/full12_c16.rst`) is one
-`make signoff` of 240434f (RTL ade1057) in a fresh clone with an empty
-build folder and an empty HOME. It gave `SIGNOFF PASS balta_frm: 29 passed;
-not applicable: frozen, antenna, rebuilt, levels, record`, with setup
-+2.4 ps at SS and hold +6.7 ps at FF, and every own check passed. Its
-databases are byte for byte those of `full11_c16` (83bbe58), which reused
-earlier stages. The release candidate is fafdb3d on that build: its views
-were written again from the same final database with the Liberty models
-now free of driving cells, and `signoff run signoff/balta_frm.toml
---release` passed on it (`SIGNOFF PASS balta_frm: 30 passed; not
-applicable: frozen, antenna, rebuilt, levels`). The route stage splits
-the trunk pass by tree-level parity and repairs what the two passes leave,
-which took the trunk figure from 98.03% (318.3 um off M6/M7 in `full8_c16` and `full10_c16`) to 99.38%
-(103.8 um off). The open item `clock_trunk_layers` in `signoff/pending`
-names five attempts (`runs/trunk_loss.rst`, `runs/trunk_parity.rst`,
-`runs/trunk_openings.rst`). The command's release bars do not judge it, the
-project's conformance check does. The targets below give `full12_c16`'s
-figures, which equal `full11_c16`'s.
+**Status: release 1.0 is not signed off. The sign-off command passes in
+`make signoff`, but one requirement stays open:
+trunk clock wiring on M6/M7 is 99.54% against all of it
+(`clock_trunk_layers`, 75.8 um off).** Release 1.0 is built from the best
+routed database, that of run `full13_c16` (`runs/full13_c16.rst`), one
+`make signoff` of c8ed670 (RTL ade1057) in a fresh clone with an empty
+HOME. Its stages up to the route were taken by content from run
+`full12_c16`, which built them from an empty build folder, and the ECO,
+final stage, views and sign-off ran again. It gave `SIGNOFF PASS
+balta_frm: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+record`, with setup +3.4 ps at SS and hold +6.4 ps at FF, and every own
+check passed. The sign-off command's release run on this build is
+recorded in `runs/full13_c16.rst`.
+
+The route stage splits the trunk pass by tree-level parity and repairs
+what the two passes leave, and the ECO then mends the trunk nets still off
+M6/M7 in three fenced sessions. Together they took the trunk figure from
+98.03% (318.3 um off M6/M7 in `full8_c16`) to 99.38% (103.8 um,
+`full12_c16`) and 99.54% (75.8 um). The open item `clock_trunk_layers` in
+`signoff/pending` names six attempts (`runs/trunk_loss.rst`,
+`runs/trunk_parity.rst`, `runs/trunk_openings.rst`,
+`runs/trunk_mend.rst`). The command's release bars do not judge it, the
+project's conformance check does. The targets below give `full13_c16`'s
+figures.
 
 ## Targets and measured results
 
 | target | required | measured | run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack +2.4 ps at SS, +154.1 at TT, +227.3 at FF in func | `full12_c16`, 240434f (RTL ade1057), make signoff |
-| hold | slack >= 0 | met: +6.7 ps at FF, +15.6 at TT, +20.5 at SS, in both modes | `full12_c16`, make signoff |
-| register clock-pin slew at TT | <= 60 ps | met: worst 33.0 ps, 0 of 17,778 pins over | `full12_c16`, make signoff |
-| port skew at port registers | as locked | core clock 28.8 ps at SS (at most 45.2 ps), passes at every corner in both modes | `full12_c16`, make signoff |
-| clock skew per clock, mode and corner | 90 ps (specification) | met: core clock 52.5 ps at SS and 39.6 ps at FF, ring clock 53.0 and 37.4 ps, both modes | `full12_c16`, own check |
-| clock-path transition limit | 60 ps at every clock-network pin | met: worst 45.2 ps at SS, 34.4 at TT, 31.5 at FF, 0 of 23,260 pins over, both modes | `full12_c16`, own check |
-| ring clock | 20 ns | met in func | `full12_c16` |
-| scan shift | 5 ns | met: setup +741.3 ps at SS, hold +6.7 ps at FF in shift | `full12_c16`, make signoff |
-| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full12_c16` |
-| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full12_c16`; `tb/carrier_capacity.py` |
-| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full12_c16`; `tb/carrier_capacity.py` |
-| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full12_c16` |
-| bench, gate simulation, mutants, coverage | pass | pass: 16 of 16 bench items, 24 of 24 gate-level runs (synthesized and final netlists), mutants (100%, 85.0% in control) and coverage | `full12_c16` |
-| equivalence, crossings, LVS, DRC | pass | pass (DRC on 113 of the die's 561 windows, as the command draws them) | `full12_c16` |
-| RTL comparison | pass | pass: 288 of 288 outputs, 17,784 of 17,787 registers proved, 3 compare points on 64 random runs of 20,000 cycles | `full12_c16` |
-| bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | `full12_c16`; in CI through `make test` |
-| SLVT share | <= 28% of instances | 5.43% of 891,145 instances (9.63% of logic cells) | `full12_c16`, own check |
-| static IR drop | <= 2% per rail | 0.96% on VDD (6.71 mV), 0.80% on VSS, workload at the 20 ns ring clock | `full12_c16`, make signoff |
-| clock wiring above the last stage on M6/M7 | all | 99.38% of 16,696.1 um, 103.8 um off (open, `clock_trunk_layers`); 98.03% in `full8_c16` and `full10_c16` | `full12_c16`, own check |
-| leaf clock wiring outside M2 to M5 | 0 um | met: 0.0 um on 2,217 leaf nets, after the ECO's leaf mend took eight leaves from 15.28 um to 0 | `full12_c16`, own check |
-| block shapes on reserved M6/M7 tracks | 0 | 0 on 1,887 tracks | `full12_c16`, own check |
-| padding on cells with five or more signal pins | every instance | 25,347 of 25,347 | `full12_c16`, own check |
-| starting utilization | 48% | 47.69% (die 160.92 x 321.84 um, 51,790 um2; core 156.60 x 317.52 um) | `full12_c16`, own check |
+| core clock at SS, 0.63 V, 100 C, with OCV | 904 ps, setup slack >= 0 | met: sign-off setup slack +3.4 ps at SS, +152.5 at TT, +226.9 at FF in func | `full13_c16`, c8ed670 (RTL ade1057), make signoff |
+| hold | slack >= 0 | met: +6.4 ps at FF, +15.6 at TT, +20.7 at SS, in both modes | `full13_c16`, make signoff |
+| register clock-pin slew at TT | <= 60 ps | met: worst 33.0 ps, 0 of 17,778 pins over | `full13_c16`, make signoff |
+| port skew at port registers | as locked | core clock 29.0 ps at SS (at most 45.2 ps), passes at every corner in both modes | `full13_c16`, make signoff |
+| clock skew per clock, mode and corner | 90 ps (specification) | met: core clock 53.0 ps at SS and 40.1 ps at FF, ring clock 53.2 and 37.6 ps, both modes | `full13_c16`, own check |
+| clock-path transition limit | 60 ps at every clock-network pin | met: worst 45.2 ps at SS, 34.4 at TT, 31.5 at FF, 0 of 23,260 pins over, both modes | `full13_c16`, own check |
+| ring clock | 20 ns | met in func | `full13_c16` |
+| scan shift | 5 ns | met: setup +741.3 ps at SS, hold +6.4 ps at FF in shift | `full13_c16`, make signoff |
+| port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full13_c16` |
+| transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full13_c16`; `tb/carrier_capacity.py` |
+| receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full13_c16`; `tb/carrier_capacity.py` |
+| slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full13_c16` |
+| bench, gate simulation, mutants, coverage | pass | pass: 16 of 16 bench items, 24 of 24 gate-level runs (synthesized and final netlists), mutants (100%, 85.0% in control) and coverage | `full13_c16` |
+| equivalence, crossings, LVS, DRC | pass | pass (DRC on 113 of the die's 561 windows, as the command draws them) | `full13_c16` |
+| RTL comparison | pass | pass: 288 of 288 outputs, 17,784 of 17,787 registers proved, 3 compare points on 64 random runs of 20,000 cycles | `full13_c16` |
+| bench coverage | 90% of lines and branches | 98.7% of lines, 97.8% of branches | `full13_c16`; in CI through `make test` |
+| SLVT share | <= 28% of instances | 5.43% of 891,145 instances (9.63% of logic cells) | `full13_c16`, own check |
+| static IR drop | <= 2% per rail | 0.96% on VDD (6.71 mV), 0.80% on VSS, workload at the 20 ns ring clock | `full13_c16`, make signoff |
+| clock wiring above the last stage on M6/M7 | all | 99.54% of 16,643.1 um, 75.8 um off (open, `clock_trunk_layers`); 99.38% in `full12_c16`, 98.03% in `full8_c16` | `full13_c16`, own check |
+| leaf clock wiring outside M2 to M5 | 0 um | met: 0.0 um on 2,217 leaf nets, after the ECO's leaf mend took eight leaves from 15.28 um to 0 | `full13_c16`, own check |
+| block shapes on reserved M6/M7 tracks | 0 | 0 on 1,887 tracks | `full13_c16`, own check |
+| padding on cells with five or more signal pins | every instance | 25,347 of 25,347 | `full13_c16`, own check |
+| starting utilization | 48% | 47.69% (die 160.92 x 321.84 um, 51,790 um2; core 156.60 x 317.52 um) | `full13_c16`, own check |
 | planned size | 85,000 cells at synthesis (the requirements' first estimate was about 50,000) | 84,113 at synthesis, 86,159 after placement (ceiling 170,000) | `synth_first`, `place_c16` |
-| scan chains | 16: 13 core chains balanced to within one flop, 3 ring chains | 13 core chains of 1,193 or 1,194 flops, 3 ring chains of 752 or 753, taken leaf by leaf; all 17,778 flops shift in simulation | `full12_c16`, own checks |
-| router DRC | 0 | 0 violations after detailed routing and after the ECO | `full12_c16` |
+| scan chains | 16: 13 core chains balanced to within one flop, 3 ring chains | 13 core chains of 1,193 or 1,194 flops, 3 ring chains of 752 or 753, taken leaf by leaf; all 17,778 flops shift in simulation | `full13_c16`, own checks |
+| router DRC | 0 | 0 violations after detailed routing and after the ECO | `full13_c16` |
 
 The SRAM figures rest on the abstract, typical-only fakeram model and are
 estimates. The planned size was corrected from the requirements' estimate of
@@ -79,20 +82,24 @@ and 32 carriers, run `synth_first`).
 
 ## Open items
 
-- Trunk wiring above the last buffer level (`clock_trunk_layers`): 99.38%
-  of 16,696.1 um on M6/M7 in `full11_c16` (103.8 um off), after the stock
-  route with the trunk rule (94.90%), the single fenced trunk pass (98.03%),
-  trunk cells spread apart (no gain in a window trial), the pass split by
-  tree-level parity with a repair pass, which the flow now keeps, and
-  overlapping openings split by thin obstructions (did not converge in a
-  trial). After the parity passes every trunk segment over 0.4 um off
-  M6/M7 crosses another net's opening of the same pass, mostly in columns of
-  clock gates and their root buffers whose M5 openings join across rows
-  (`runs/trunk_openings.rst`). Keeping every pair of nets' openings apart
-  would take five to nine passes, and M5 openings with no margin along the
-  track still leave 2,567 pairs of nets with touching openings. The split
-  lengthened the route stage from 75 min in `full8_c16` to 2 h 30 min in
-  `full12_c16`.
+- Trunk wiring above the last buffer level (`clock_trunk_layers`): 99.54%
+  of 16,643.1 um on M6/M7 in `full13_c16` (75.8 um off), after six
+  attempts: the stock route with the trunk rule (94.90%), the single
+  fenced trunk pass (98.03%), trunk cells spread apart (no gain in a window
+  trial), the pass split by tree-level parity with a repair pass (99.38%,
+  kept), overlapping openings split by thin obstructions (did not converge
+  in a trial), and the ECO's trunk mend (99.54%, kept). After the parity
+  passes every trunk segment over 0.4 um off M6/M7 crosses another net's
+  opening of the same pass, mostly in columns of clock gates and their
+  root buffers whose M5 openings join across rows
+  (`runs/trunk_openings.rst`). The mend routes those nets again alone, with
+  M2 to M5 fenced round their pins, and its three sessions took 28.1 um off
+  M6/M7 back onto them. What it leaves needs a free track between two
+  routed wires, which the fence cannot close because it must keep its
+  spacing from both, so the same hops stay from one session to the next
+  (`runs/trunk_mend.rst`). The parity split lengthened the route stage
+  from 75 min in `full8_c16` to 2 h 30 min in `full12_c16`, and the mend
+  the ECO stage by 51 min in `full13_c16`.
 - The flow reads the constraints with SS and FF loaded together, and the
   port budgets then refer to another register than in sign-off's
   one-corner sessions: on the worst setup path of `full8_c16` sign-off read
@@ -101,13 +108,15 @@ and 32 carriers, run `synth_first`).
   6 ps floor on its own extraction, which covers that step; in `full10_c16`
   it read +8.1 ps and needed no setup repair.
 - The ECO's detailed route walks the whole die in its first pass, whatever
-  it routes: 12 min 53 s of the 873 s that it took for 25 nets in
-  `full11_c16` (9 min 17 s for 8 nets in `full8_c16`), and the leaf mend's
-  first pass another 11 min 15 s of its 818 s for eight leaves.
+  it routes: 13 min 1 s of the 901 s that it took for 25 nets in
+  `full13_c16` (9 min 17 s for 8 nets in `full8_c16`). The leaf mend took
+  801 s for eight leaves and the three trunk mend sessions 925, 848 and
+  896 s.
 - Design review of the tree plan: rows T1 (port registers against their
-  mean; sign-off's port check reads 28.8 ps against 45.2 ps in
-  `full11_c16`), T2 (the worst hold endpoint is a TX bank input whose clock
-  arrives 44.2 ps after its launching register's), T3, T5, T6, T7, T10 and T11 have no fix of their
+  mean; sign-off's port check reads 29.0 ps against 45.2 ps in
+  `full13_c16`), T2 (the worst hold endpoint, +6.4 ps at FF in
+  `full13_c16`, is a TX bank input whose clock arrives 44.5 ps after its
+  launching register's), T3, T5, T6, T7, T10 and T11 have no fix of their
   own yet; T4 is fixed in part by the scan restitch and T8 by the gate-leaf
   buffers.
 - The RTL comparison failed in `full_c16` and in `full3b_c16`, both on a
@@ -115,8 +124,8 @@ and 32 carriers, run `synth_first`).
   base and the store, which sit behind registers that carry two names
   (`runs/full3b_c16.rst`). It passed in `full2_c16`, alone on
   `full3b_c16`'s database, in `full5_c16` (1,398 s), `full8_c16`
-  (1,214 s), `full10_c16` (1,635 s), `full11_c16` (1,698 s) and
-  `full12_c16` (1,102 s), each with
+  (1,214 s), `full10_c16` (1,635 s), `full11_c16` (1,698 s),
+  `full12_c16` (1,102 s) and `full13_c16` (1,004 s), each with
   `patience = 3` and the side parts of `make signoff` on three threads.
 - Mutants that survive the sign-off bench change nothing that a port can
   show, and the set depends on which equivalence proofs end in time. In
@@ -126,8 +135,8 @@ and 32 carriers, run `synth_first`).
   and 101 (the `frm_store` pair select, which loads at the end of a release
   cycle and is loaded again before it is read); its release run also left
   15 (bit 3 of the receive FIFO drop sum, which never exceeds 5). In
-  `full8_c16` and `full12_c16` 110 survived in place of 101, and the
-  release run on `full12_c16`'s build also left 15. The sign-off bench
+  `full8_c16`, `full12_c16` and `full13_c16` 110 survived in place of
+  101, and the release run on `full12_c16`'s build also left 15. The sign-off bench
   may not reach inside the design, so the own white-box bench (`make own-inside`,
   `runs/inside_bench.rst`) asserts on those registers: it fails on the
   patches of mutants 97, 101 and 110 and passes on the RTL. Mutants 91 and
@@ -157,10 +166,12 @@ and 32 carriers, run `synth_first`).
   database the missing slew gives the read-back 2.0 to 3.9 ps more input
   setup slack and 1.4 to 3.5 ps less input hold slack than the netlist at
   the sample, lane and test inputs, and up to 7.2 ps more setup slack at
-  the ring inputs (`runs/liberty_readback_full11.rst`). The views of the
-  release candidate were written with the change by `make views` on
-  `full12_c16`'s final database, and their read-back passed
-  (`runs/full12_c16.rst`); no whole `make signoff` has run with it.
+  the ring inputs (`runs/liberty_readback_full11.rst`). Giving each input
+  its driver's slew in the views was tried and not taken, because the hold
+  check of `ring_si` would then read 4.6 to 8.6 ps more optimistically than
+  those of the other ring inputs (`runs/liberty_input_slew.rst`). The views of release
+  1.0 were written by `make signoff` in `full13_c16`, and their read-back
+  passed.
 - The kit has no antenna rules, so the antenna checks judge nothing.
 
 ## Running
@@ -191,7 +202,10 @@ folder, the stages took 3 h 38 min to the GDS: 7 min to placement, 10 for
 the tree, 8 for global routing, 2 h 30 min for the three trunk passes and
 detailed routing, 36 for the ECO with its leaf mend and 7 for the final
 stage and GDS; the whole `make signoff` took 4 h 13 min. With the single
-trunk pass of `full8_c16` the route stage had taken 75 min. The sign-off
+trunk pass of `full8_c16` the route stage had taken 75 min. The trunk mend
+of c8ed670 took the ECO stage to 87 min in `full13_c16`, so from an empty
+build folder the stages would now take about 4 h 29 min to the GDS (not
+run in one piece). The sign-off
 command runs on eight cores, with the own checks, the picture and the
 views beside it on three threads each. The block is one flat level, so the command's timing is
 already flat and no separate flat-timing script is needed. The own checks, each also a
