@@ -15,8 +15,8 @@ passed. Its stages up to the route were taken by content from run
 ``full12_c16``, which built them from an empty build folder, and the ECO,
 final stage, views and sign-off ran again. The hand-off views are those
 that this run wrote from its final database, and the sign-off command's
-release run (``--release``) is recorded in the run record of
-``full13_c16``. Release 1.0 is still not signed off, because the project's
+release run (``--release``) passed on that build at commit c56edf5 with 30
+checks passed. Release 1.0 is still not signed off, because the project's
 conformance figure for trunk clock wiring on M6/M7 is 99.54% (75.8 um off)
 where the requirement is all of it, and the row ``clock_trunk_layers``
 stays open (see Open items). Each table names its run. Under Open items an

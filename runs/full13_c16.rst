@@ -165,8 +165,20 @@ The three sessions add 2,669 s of routing, and the ECO stage grows by
 Release run
 -----------
 
-``signoff run signoff/balta_frm.toml --release --out build/signoff/release
--j 8`` runs on the same build once these records are committed.
+With the clone moved to c56edf5, which adds these records and the
+documents and changes no flow file, ``signoff run signoff/balta_frm.toml
+--release --out build/signoff/release -j 8`` ran on the same build from
+02:34:41 to 03:15:33 (2,452 s)::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS balta_frm: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its ``report.json`` carries ``"release": true`` and the figures of the
+run's own sign-off (setup 3.374 ps, hold 6.371 ps, 64.53 mW). The mutants
+gave 100% over all modules and 85.0% in control, with the same survivors
+91, 97 and 110. The release bars do not judge the project's conformance
+figures, so release 1.0 is not signed off while ``clock_trunk_layers``
+stays open.
 
 Not run
 -------

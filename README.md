@@ -17,8 +17,9 @@ The picture is the routed design of run `full13_c16` (supply nets hidden): the
 transmit banks along the north edge, the receive banks along the south edge,
 both rows against the east edge, and the lanes' logic along the west edge.
 
-**Status: release 1.0 is not signed off. The sign-off command passes in
-`make signoff`, but one requirement stays open:
+**Status: release 1.0 (commit c56edf5, run `full13_c16`) is not signed
+off. The sign-off command passes, in `make signoff` and in its release
+run, but one requirement stays open:
 trunk clock wiring on M6/M7 is 99.54% against all of it
 (`clock_trunk_layers`, 75.8 um off).** Release 1.0 is built from the best
 routed database, that of run `full13_c16` (`runs/full13_c16.rst`), one
@@ -28,8 +29,10 @@ HOME. Its stages up to the route were taken by content from run
 final stage, views and sign-off ran again. It gave `SIGNOFF PASS
 balta_frm: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 record`, with setup +3.4 ps at SS and hold +6.4 ps at FF, and every own
-check passed. The sign-off command's release run on this build is
-recorded in `runs/full13_c16.rst`.
+check passed. With the clone at c56edf5, which adds the run's records
+and changes no flow file, `signoff run signoff/balta_frm.toml --release`
+passed on the same build (`SIGNOFF PASS balta_frm: 30 passed; not
+applicable: frozen, antenna, rebuilt, levels`).
 
 The route stage splits the trunk pass by tree-level parity and repairs
 what the two passes leave, and the ECO then mends the trunk nets still off
