@@ -99,9 +99,11 @@ The conformance check on ``7_final.odb``::
      - 2,161 s
      - 5,229 s
 
-The pin access grows because the mended nets now drop from M6 to their pins
-in stacks, and the conformance measure leaves wiring within 1 um of a pin
-out of both sums.
+The wiring within 1 um of a pin, which the conformance measure leaves out
+of both sums, grew by 52.1 um while the rest fell by 53.0 um. The mend
+lifts each off-layer segment to M6 and M7 with via stacks at its ends, and
+where an end lies within 1 um of a pin its wiring counts as pin access.
+That split was not measured net by net.
 
 Sign-off figures
 ----------------
