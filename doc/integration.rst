@@ -16,7 +16,9 @@ passed. Its stages up to the route were taken by content from run
 final stage, views and sign-off ran again. The hand-off views are those
 that this run wrote from its final database, and the sign-off command's
 release run (``--release``) passed on that build at commit c56edf5 with 30
-checks passed. Release 1.0 is still not signed off, because the project's
+checks passed. Run ``full14_c16``, a ``make signoff`` of c56edf5 from an empty
+build folder, gave SIGNOFF PASS with the same figures and the same final
+DEF. Release 1.0 is still not signed off, because the project's
 conformance figure for trunk clock wiring on M6/M7 is 99.54% (75.8 um off)
 where the requirement is all of it, and the row ``clock_trunk_layers``
 stays open (see Open items). Each table names its run. Under Open items an
@@ -603,6 +605,8 @@ These were not checked, or only in part, in ``full13_c16``:
 
 - The stages up to the route were not run again. They were taken from
   ``full12_c16``'s build, which ran them from an empty build folder.
+  ``full14_c16`` later ran every stage of c56edf5 from an empty build
+  folder and wrote the same final DEF.
 - The kit has no antenna rules, so the antenna checks judge nothing.
 - The DRC deck ran on 113 of the die's 561 windows, and 74,543 markers in 13
   rules that stock blocks break too were not judged.

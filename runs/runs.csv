@@ -45,3 +45,4 @@ full12_c16,ade1057 (flow 240434f),ECO and leaf mend,0.0066,0.0,0.0067,,0,
 full12_c16,ade1057 (flow 240434f),sign-off (SIGNOFF PASS),0.002386,0.0,0.006735,,0,
 full13_c16,ade1057 (flow c8ed670),ECO with leaf and trunk mend,0.0071,0.0,0.0064,,0,
 full13_c16,ade1057 (flow c8ed670),sign-off (SIGNOFF PASS),0.003374,0.0,0.006371,,0,
+full14_c16,ade1057 (flow c8ed670),sign-off (SIGNOFF PASS),0.003374,0.0,0.006371,,0,

@@ -32,7 +32,11 @@ record`, with setup +3.4 ps at SS and hold +6.4 ps at FF, and every own
 check passed. With the clone at c56edf5, which adds the run's records
 and changes no flow file, `signoff run signoff/balta_frm.toml --release`
 passed on the same build (`SIGNOFF PASS balta_frm: 30 passed; not
-applicable: frozen, antenna, rebuilt, levels`).
+applicable: frozen, antenna, rebuilt, levels`). Run `full14_c16`
+(`runs/full14_c16.rst`) then ran `make signoff` of c56edf5 in a fresh clone
+with an empty build folder and an empty HOME, in 5 h 28 min. It gave SIGNOFF
+PASS with the same figures, every own check passed, and its final DEF has
+the same sha256 as `full13_c16`'s.
 
 The route stage splits the trunk pass by tree-level parity and repairs
 what the two passes leave, and the ECO then mends the trunk nets still off
@@ -206,9 +210,10 @@ the tree, 8 for global routing, 2 h 30 min for the three trunk passes and
 detailed routing, 36 for the ECO with its leaf mend and 7 for the final
 stage and GDS; the whole `make signoff` took 4 h 13 min. With the single
 trunk pass of `full8_c16` the route stage had taken 75 min. The trunk mend
-of c8ed670 took the ECO stage to 87 min in `full13_c16`, so from an empty
-build folder the stages would now take about 4 h 29 min to the GDS (not
-run in one piece). The sign-off
+of c8ed670 took the ECO stage to 87 min in `full13_c16`. In run
+`full14_c16`, from an empty build folder at c56edf5, the stages took
+4 h 49 min to the GDS (route 2 h 54 min, ECO 82 min) and the whole `make
+signoff` 5 h 28 min. The sign-off
 command runs on eight cores, with the own checks, the picture and the
 views beside it on three threads each. The block is one flat level, so the command's timing is
 already flat and no separate flat-timing script is needed. The own checks, each also a
