@@ -13,7 +13,7 @@ It gave::
 
 ``make signoff`` ended without an error, and ``runs/signoff.csv`` was
 written again and came out unchanged. The figures in ``report.json`` equal
-``full13_c16``'s: setup +3.4 ps at SS, +152.5 at TT, +226.9 at FF; hold
+``full13_c16``'s, except the bench's simulation time: setup +3.4 ps at SS, +152.5 at TT, +226.9 at FF; hold
 +6.4 ps at FF; shift setup +741.3 ps; power 64.5 mW; IR drop 0.96% on VDD.
 The RTL comparison passed in 1,189 s. Mutants 100% over all modules and
 85.0% in control, with survivors 91, 97 and 110.
@@ -25,8 +25,9 @@ Same design as full13_c16
 database up to ``5_cts.odb``. From ``6_grt.odb`` on the databases differ
 in a few hundred bytes (404 in ``6_grt.odb``, 252 in ``6_route.odb``), but
 the DEF and the route guides written from ``6_grt.odb`` are the same as
-those from ``full12_c16``'s, and every figure in the stage logs is the
-same. The trunk passes and the ECO gave the figures of ``full12_c16`` and
+those from ``full12_c16``'s. Every ``figure`` line of every log in
+``build/balta_frm/logs`` equals ``full13_c16``'s, times in seconds aside
+(a line-by-line comparison, not kept). The trunk passes and the ECO gave the figures of ``full12_c16`` and
 ``full13_c16``: 374, 685 and 4 violations at the end of the even, odd and
 repair passes, 0 after the main route, and trunk wiring off M6/M7 of
 103.81, 85.47, 80.94 and 75.75 um before and after the three mend
