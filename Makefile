@@ -119,7 +119,7 @@ $(REPORTS)/place.png: $(BUILD)/4_place.odb flow/stages/image.tcl flow/stages/ima
 cts: $(BUILD)/5_cts.odb
 
 $(STAMPS)/cts.sum: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$(BUILD)/4_place.odb $(STAMPS)/platform.done flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/stages/cts.tcl flow/scripts/clock_gate_clones.tcl flow/scripts/split_clock_leaves.tcl flow/scripts/clock_balance.tcl flow/scripts/restitch_by_leaf.tcl flow/scripts/clock_arrivals.tcl flow/scripts/clock_network.tcl constraints/func.sdc,)
+	$(call stamp,$(BUILD)/4_place.odb $(STAMPS)/platform.done flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/stages/cts.tcl flow/scripts/clock_gate_clones.tcl flow/stages/scan_enable_tree.tcl flow/scripts/split_clock_leaves.tcl flow/scripts/clock_balance.tcl flow/scripts/restitch_by_leaf.tcl flow/scripts/clock_arrivals.tcl flow/scripts/clock_network.tcl constraints/func.sdc,)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sum
 	rm -f $@

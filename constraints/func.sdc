@@ -16,12 +16,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # MODE
 # Test mode is off, so the reset bypass is no functional path.
 set_case_analysis 0 [get_ports scan_mode]
-# Functional operation holds the scan enable low. The flow's own stages set
-# ::flow_shift_paths and leave it free, so that the shift paths into the scan
-# inputs get their hold repair; sign-off times shift in its own mode.
-if {![info exists ::flow_shift_paths]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# scan_en stays free: it is timed here against its 452 ps inside budget to
+# every scan flop and clock gate (specification, Clocks and modes).
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -93,14 +89,18 @@ set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
 set_output_delay {*}$ring_outside -max 452 $ring_scan_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 
-# FLOW ONLY: FREE SCAN ENABLE
-if {[info exists ::flow_shift_paths]} {
-  # The enable is constant in both modes (low in func, high in shift), so no
-  # path starts at it at speed. Only its hold paths stay, for the repair.
-  set_false_path -setup -from [get_ports scan_en]
-  # It also reaches the ring domain, whose edges have no relation to the core clock.
-  set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
-}
+# SCAN ENABLE INTO THE RING DOMAIN
+# scan_en also reaches the ring domain's scan flops and clock gates. Its
+# budget counts from the core clock, whose edges have no fixed relation to
+# the ring clock's, so there it is bounded like a crossing, which keeps the
+# same 452 ps inside budget: 452 ps outside plus the path within a core period.
+set_max_delay 904 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+# No edge relation across the clocks, so the hold check is against the ring clock's own delay below.
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# The hold check into the ring domain counts from the ring clock, as for scan_in[15:13].
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+# That ring-referenced hold delay has no edge relation to the core clock's registers.
+set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # CROSSINGS
 # The update and capture requests are single levels into two-flop

@@ -12,8 +12,7 @@ read_db $database
 set block [ord::get_db_block]
 
 # CONSTRAINTS
-# The mode as sign-off reads it, without the flow's free scan enable.
-unset -nocomplain ::flow_shift_paths
+# The mode as sign-off reads it.
 set ::clock_tree_built 1
 foreach sdc $sdc_files {
   read_constraints $sdc

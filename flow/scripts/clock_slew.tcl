@@ -26,9 +26,7 @@ proc miss {message} {
 # CLOCK PATH LIMITS
 # set_max_transition is wrapped while the constraints are read, so that every
 # limit on a clock is recorded as the tool takes it. A limit on a clock
-# without -clock_path or -data_path covers both, as in the tool. The flow's
-# free scan enable is dropped, because sign-off reads the modes without it.
-unset -nocomplain ::flow_shift_paths
+# without -clock_path or -data_path covers both, as in the tool.
 set ::clock_tree_built 1
 set ::clock_path_limits {}
 rename set_max_transition sta_set_max_transition

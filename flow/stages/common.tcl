@@ -1,6 +1,3 @@
-# The stages leave the scan enable free, so shift paths are repaired too.
-set ::flow_shift_paths 1
-
 # THREADS
 # Every stage sets its thread count from here, whatever the command line
 # gives, so that a rerun repeats its database and a new count reruns the

@@ -34,6 +34,10 @@ utl::report "SRAM clock pins off the tree: [llength $banks]"
 # repair never saw (64 copies on one NAND2x1 gave a 1.5 ns edge).
 source flow/scripts/clock_gate_clones.tcl
 clone_clock_gates 30.0 64
+
+# SCAN ENABLE TREE AGAIN
+# The copies of the gates load their originals' enable leaves.
+source flow/stages/scan_enable_tree.tcl
 estimate_parasitics -placement
 repair_design
 

@@ -11,7 +11,6 @@ if {[info exists ::env(VIEW_MODE)]} {
   set corner_name [string tolower $::env(VIEW_CORNER)]
   source flow/scripts/corners.tcl
   source scripts/port_slacks.tcl
-  unset ::flow_shift_paths
   read_db $build_dir/7_final.odb
   read_spef -corner $::env(VIEW_CORNER) $build_dir/7_final.spef
   set ::clock_tree_built 1
@@ -47,8 +46,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   set corners [list $::env(VIEW_CORNER)]
   set corner_name [string tolower $::env(VIEW_CORNER)]
   source flow/scripts/corners.tcl
-  # The view times the functional mode, with the scan enable held low.
-  unset ::flow_shift_paths
+  # The view times the functional mode.
   read_db $build_dir/7_final.odb
   set views $build_dir/views
   file mkdir $views
