@@ -186,7 +186,10 @@ At power-up we expect this sequence:
 4. After the wait, send ``ring_capture``. After the next wait, shift the
    status out and check that ``update_count`` is 1 and ``update_refused`` is
    clear. A request sent before the ring side has seen the core leave reset
-   is refused, and the controller sends it again.
+   is refused. A refused update sets ``update_refused`` in the next load. A
+   refused capture loads nothing: the status section reads back as it was
+   shifted in, and ``capture_refused`` reports the refusal in the next load.
+   The controller then sends the request again.
 
 A core reset alone stops traffic and returns the active configuration to its
 reset values, but it keeps the staged chain. One ``ring_update`` after the

@@ -236,8 +236,10 @@ ring side needs to see the core-reset flag before the core leaves reset.
 
 While the core is in reset ``txs_ready``, every ``txl*_valid`` and
 ``rxs_valid`` are low, receive beats are ignored, and ring requests are
-refused. A beat taken in the two cycles between ``rst_n`` falling and the core
-entering reset is discarded by the reset, as is every message in flight. While
+refused. A receive beat presented in cycle R + 1 is taken. One presented in
+cycle R or earlier is ignored. A beat taken in the two cycles between
+``rst_n`` falling and the core entering reset is discarded by the reset, as
+is every message in flight. While
 the ring side is in reset ``ring_shift``, ``ring_update`` and ``ring_capture``
 are ignored and ``ring_so`` is low.
 
@@ -291,6 +293,10 @@ carrier's oldest message, found by scanning timestamps upward from
 - When no eligible carrier has a message, the slot carries the idle message.
 - A message is eligible for a slot exactly when it was written at least 12
   cycles before the cycle in which the slot's first character is presented.
+- Slots are granted in the order of their first characters. A slot whose
+  first character is presented in cycle P takes its message in cycle P - 5
+  when P is odd, and in P - 4 or P - 6 when P is even (fixed for each slot
+  by the grant schedule, and free to a user).
 
 Transmit lane ports
 -------------------
@@ -354,8 +360,8 @@ Receive lookup
 
 The lookup takes one message per write cycle from the lane FIFOs, in
 round-robin order over the lanes that have one, starting after the lane
-served last. A message whose last character is sampled in cycle m can be
-taken from cycle m + 2. Each message is judged in this order, and the first rule that
+served last (after lane 0 when none has been served since reset). A message
+whose last character is sampled in cycle m can be taken from cycle m + 2. Each message is judged in this order, and the first rule that
 applies decides it:
 
 1. Address ``13'h1FFF``: the idle message, dropped without a count.
@@ -385,7 +391,10 @@ expected value in the marker's cycle m, and the load takes effect in cycle
 m + 3. Messages taken up to m + 2 are judged with the old count, releases
 presented up to m + 6 follow the old count, and the clear that comes with a
 load suppresses releases from m + 4. Markers sampled in the two cycles
-before a copy that changes the reference settings are ignored.
+before a copy that changes the reference settings are ignored. A marker
+sampled in the copy cycle counts with the new settings. One sampled three
+cycles before the copy acts with the old settings, and the change then takes
+effect as usual.
 
 - Unaligned, the count takes the expected value and the time base becomes
   aligned.
@@ -399,6 +408,13 @@ taken but not yet stored at that cycle is counted late as well. Entries kept
 across a load would leave at times unrelated to their timestamps, so none
 are kept. Messages are stored only while aligned. Releases go on in either
 state.
+
+A change of the reference settings copied in cycle y clears the calendar at
+the end of cycle y + 1. A release presented in y + 1 still leaves, and
+releases from y + 2 on are cleared and counted late. Messages taken up to
+cycle y are not stored. Those taken aligned count late. For a message taken
+in cycle y, whether it counts late or unaligned is free. Messages taken from
+y + 2 are judged with the new settings.
 
 Store and release
 -----------------
@@ -519,7 +535,9 @@ either high, the controller holds ``ring_shift``, ``ring_update`` and
   ``ring_shift``, while another request is pending, or while the core is in
   reset. ``ring_update`` and ``ring_capture`` together start the update and
   refuse the capture. A pending request is dropped when the core enters
-  reset.
+  reset. A refused or dropped capture loads nothing. The status section then
+  reads back as it was shifted in, and ``capture_refused`` or
+  ``core_reset_seen`` reports the refusal or drop in the next load.
 - Shifting during the wait is a controller error: the copy may then take
   either value of any shifted bit.
 
@@ -540,7 +558,9 @@ Where requests meet
        its slot's first character; a message is sent once
    * - expiry and grant of one message at a tick start
      - the expiry wins; the grant takes the next message, or the slot goes
-       to another carrier or idle
+       to another carrier or idle; a slot that takes its message two cycles
+       before the tick start still sends the expiring message, and it is not
+       counted
    * - two lanes with messages for one store entry
      - the lookup's round-robin order decides; the later one replaces the
        earlier and ``rx_duplicate`` counts once

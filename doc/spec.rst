@@ -121,10 +121,11 @@ jump.
 
 A receiver computes a message's age as (tick - ts) mod D, which is correct
 only while the true age is below D. Transmit entries expire at age
-E = D - 4, so a message leaves in tick ts + D - 5 at the latest and four
-tick boundaries remain before its age would wrap. So the whole path from a
-grant to the far end's receive lookup must take under four ticks (8C
-cycles, 128 at C = 16). Inside the two blocks that path is at most about
+E = D - 4, so a message is taken from its queue in tick ts + D - 5 at the
+latest, and its first character can follow in the first cycles of the next
+tick. Four whole ticks then remain before its age would wrap, so the whole
+path from a grant to the far end's receive lookup must take under four
+ticks (8C cycles, 128 at C = 16). Inside the two blocks that path is at most about
 90 cycles: six from grant to the first character, about 17 to send the
 message, and up to 64 of FIFO wait at the burst envelope. The rest is left
 for link delay and lane skew.
