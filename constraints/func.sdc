@@ -90,17 +90,14 @@ set_output_delay {*}$ring_outside -max 452 $ring_scan_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 
 # SCAN ENABLE INTO THE RING DOMAIN
-# scan_en also reaches the ring domain's scan flops and clock gates. Its
-# budget counts from the core clock, whose edges have no fixed relation to
-# the ring clock's, so there it is bounded like a crossing, which keeps the
-# same 452 ps inside budget: 452 ps outside plus the path within a core period.
-set_max_delay 904 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
-# No edge relation across the clocks, so the hold check is against the ring clock's own delay below.
-set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-# The hold check into the ring domain counts from the ring clock, as for scan_in[15:13].
+# scan_en also reaches the ring domain's scan flops and clock gates, and is
+# timed there against the ring clock with the budget of scan_in[15:13].
+set_input_delay {*}$ring_outside -max 452 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
-# That ring-referenced hold delay has no edge relation to the core clock's registers.
-set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# Its core-clock budget has no edge relation to the ring clock's registers, which the ring-clock budget above times.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# Its ring-clock budget has no edge relation to the core clock's registers, which the core-clock budget times.
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # CROSSINGS
 # The update and capture requests are single levels into two-flop

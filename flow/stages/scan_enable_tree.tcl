@@ -6,7 +6,7 @@
 # long, so the net gets a tree by location instead. Leaf buffers drive up
 # to 16 sinks from the centre of their sinks; each upper level drives up to
 # 4 buffers, until at most four remain, and a root buffer beside the pin
-# drives those. Each buffer above the leaves stands at the point of its
+# drives those of the flops' subtree and of the clock gates' own. Each buffer above the leaves stands at the point of its
 # subtree's box nearest to its driver, so that no branch runs past its sinks
 # and back, and a branch longer than the repeater pitch gets repeaters
 # along its path. The tree is SLVT, which the share of SLVT cells allows.
@@ -74,52 +74,75 @@ proc scan_enable_buffer {master_name x y} {
   return $buffer
 }
 
-# Upper levels repeat the last entry.
-set levels {{16 BUFx4f_ASAP7_75t_SL} {4 BUFx12f_ASAP7_75t_SL} {4 BUFx16f_ASAP7_75t_SL}}
+# Bottom-up levels over a list of {x y iterm} until at most four drivers
+# remain; returns those drivers and the number of levels. Each buffer's
+# subtree box and tree children are kept for the placement below. Upper
+# levels repeat the last entry.
 set ::tree_box {}
 set ::tree_children {}
-set level 0
-while {[llength $sinks] > 4} {
-  lassign [lindex $levels [expr {min($level, [llength $levels] - 1)}]] limit master_name
-  set drivers {}
-  foreach cluster [split_by_location $sinks $limit] {
-    set sum_x 0
-    set sum_y 0
-    foreach sink $cluster {
-      incr sum_x [lindex $sink 0]
-      incr sum_y [lindex $sink 1]
-    }
-    set x [expr {$sum_x / [llength $cluster]}]
-    set y [expr {$sum_y / [llength $cluster]}]
-    set buffer [scan_enable_buffer $master_name $x $y]
-    set net [[$buffer findITerm Y] getNet]
-    set box {}
-    set children {}
-    foreach sink $cluster {
-      set iterm [lindex $sink 2]
-      $iterm disconnect
-      $iterm connect $net
-      set child [[$iterm getInst] getName]
-      if {[dict exists $::tree_box $child]} {
-        lassign [dict get $::tree_box $child] x0 y0 x1 y1
-        lappend children $child
-      } else {
-        lassign [lrange $sink 0 1] x0 y0
-        lassign [lrange $sink 0 1] x1 y1
+proc build_levels {sinks} {
+  set levels {{16 BUFx4f_ASAP7_75t_SL} {4 BUFx12f_ASAP7_75t_SL} {4 BUFx16f_ASAP7_75t_SL}}
+  set level 0
+  while {[llength $sinks] > 4} {
+    lassign [lindex $levels [expr {min($level, [llength $levels] - 1)}]] limit master_name
+    set drivers {}
+    foreach cluster [split_by_location $sinks $limit] {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $cluster {
+        incr sum_x [lindex $sink 0]
+        incr sum_y [lindex $sink 1]
       }
-      if {$box eq ""} {
-        set box [list $x0 $y0 $x1 $y1]
-      } else {
-        set box [list [expr {min([lindex $box 0], $x0)}] [expr {min([lindex $box 1], $y0)}] [expr {max([lindex $box 2], $x1)}] [expr {max([lindex $box 3], $y1)}]]
+      set x [expr {$sum_x / [llength $cluster]}]
+      set y [expr {$sum_y / [llength $cluster]}]
+      set buffer [scan_enable_buffer $master_name $x $y]
+      set net [[$buffer findITerm Y] getNet]
+      set box {}
+      set children {}
+      foreach sink $cluster {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+        set child [[$iterm getInst] getName]
+        if {[dict exists $::tree_box $child]} {
+          lassign [dict get $::tree_box $child] x0 y0 x1 y1
+          lappend children $child
+        } else {
+          lassign [lrange $sink 0 1] x0 y0
+          lassign [lrange $sink 0 1] x1 y1
+        }
+        if {$box eq ""} {
+          set box [list $x0 $y0 $x1 $y1]
+        } else {
+          set box [list [expr {min([lindex $box 0], $x0)}] [expr {min([lindex $box 1], $y0)}] \
+            [expr {max([lindex $box 2], $x1)}] [expr {max([lindex $box 3], $y1)}]]
+        }
       }
+      dict set ::tree_box [$buffer getName] $box
+      dict set ::tree_children [$buffer getName] $children
+      lappend drivers [list $x $y [$buffer findITerm A]]
     }
-    dict set ::tree_box [$buffer getName] $box
-    dict set ::tree_children [$buffer getName] $children
-    lappend drivers [list $x $y [$buffer findITerm A]]
+    set sinks $drivers
+    incr level
   }
-  set sinks $drivers
-  incr level
+  return [list $sinks $level]
 }
+
+# The clock gates take the enable before their registers' clock, since they
+# stand above them in the clock tree, so they get a subtree of their own,
+# three levels shallower than the flops'.
+set gate_sinks {}
+set flop_sinks {}
+foreach sink $sinks {
+  if {[string match ICG* [[[[lindex $sink 2] getInst] getMaster] getName]]} {
+    lappend gate_sinks $sink
+  } else {
+    lappend flop_sinks $sink
+  }
+}
+lassign [build_levels $flop_sinks] flop_tops flop_levels
+lassign [build_levels $gate_sinks] gate_tops gate_levels
+set sinks [concat $flop_tops $gate_tops]
 
 # ROOT
 # Beside the pin, just inside the core.
@@ -197,4 +220,4 @@ foreach driver $drivers {
   }
 }
 global_connect
-utl::report "scan_en tree: $sink_count sinks, [expr {$::scan_enable_tree_count - $repeaters}] buffers in [expr {$level + 1}] levels with the root, $repeaters repeaters"
+utl::report "scan_en tree: $sink_count sinks ([llength $gate_sinks] clock gates), [expr {$::scan_enable_tree_count - $repeaters}] buffers, [expr {$flop_levels + 1}] levels with the root to the flops and [expr {$gate_levels + 1}] to the gates, $repeaters repeaters"
