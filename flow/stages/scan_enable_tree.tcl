@@ -6,7 +6,8 @@
 # long, so the net gets a tree by location instead. Leaf buffers drive up
 # to 16 sinks from the centre of their sinks; each upper level drives up to
 # 4 buffers, until at most four remain, and a root buffer beside the pin
-# drives those of the flops' subtree and of the clock gates' own. Each buffer above the leaves stands at the point of its
+# drives those of the flops' subtree and of the clock gates' own (8 gates
+# to a leaf). Each buffer above the leaves stands at the point of its
 # subtree's box nearest to its driver, so that no branch runs past its sinks
 # and back, and a branch longer than the repeater pitch gets repeaters
 # along its path. The tree is SLVT, which the share of SLVT cells allows.
@@ -75,13 +76,13 @@ proc scan_enable_buffer {master_name x y} {
 }
 
 # Bottom-up levels over a list of {x y iterm} until at most four drivers
-# remain; returns those drivers and the number of levels. Each buffer's
-# subtree box and tree children are kept for the placement below. Upper
-# levels repeat the last entry.
+# remain, with the fanout and cell of each level in levels (upper levels
+# repeat the last entry); returns those drivers and the number of levels.
+# Each buffer's subtree box and tree children are kept for the placement
+# below.
 set ::tree_box {}
 set ::tree_children {}
-proc build_levels {sinks} {
-  set levels {{16 BUFx4f_ASAP7_75t_SL} {4 BUFx12f_ASAP7_75t_SL} {4 BUFx16f_ASAP7_75t_SL}}
+proc build_levels {sinks levels} {
   set level 0
   while {[llength $sinks] > 4} {
     lassign [lindex $levels [expr {min($level, [llength $levels] - 1)}]] limit master_name
@@ -130,7 +131,7 @@ proc build_levels {sinks} {
 
 # The clock gates take the enable before their registers' clock, since they
 # stand above them in the clock tree, so they get a subtree of their own,
-# three levels shallower than the flops'.
+# two levels shallower than the flops', with 8 gates on a stronger leaf.
 set gate_sinks {}
 set flop_sinks {}
 foreach sink $sinks {
@@ -140,8 +141,8 @@ foreach sink $sinks {
     lappend flop_sinks $sink
   }
 }
-lassign [build_levels $flop_sinks] flop_tops flop_levels
-lassign [build_levels $gate_sinks] gate_tops gate_levels
+lassign [build_levels $flop_sinks {{16 BUFx4f_ASAP7_75t_SL} {4 BUFx12f_ASAP7_75t_SL} {4 BUFx16f_ASAP7_75t_SL}}] flop_tops flop_levels
+lassign [build_levels $gate_sinks {{8 BUFx12f_ASAP7_75t_SL} {4 BUFx16f_ASAP7_75t_SL}}] gate_tops gate_levels
 set sinks [concat $flop_tops $gate_tops]
 
 # ROOT
