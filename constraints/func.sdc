@@ -94,10 +94,14 @@ set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 # timed there against the ring clock with the budget of scan_in[15:13].
 set_input_delay {*}$ring_outside -max 452 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
-# Its core-clock budget has no edge relation to the ring clock's registers, which the ring-clock budget above times.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-# Its ring-clock budget has no edge relation to the core clock's registers, which the core-clock budget times.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# Its core-clock budget has no edge relation to the ring domain's registers, which the ring-clock budget times; the pairing keeps a bound of half a ring period, as the ring ports.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# No edge relation for a hold check in that pairing.
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# Its ring-clock budget has no edge relation to the core domain's registers, which the core-clock budget times; the pairing keeps the same bound.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# No edge relation for a hold check in that pairing.
+set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # CROSSINGS
 # The update and capture requests are single levels into two-flop
