@@ -107,13 +107,13 @@ set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -t
 # The update and capture requests are single levels into two-flop
 # synchronizers. The bound keeps the wire to the first stage within a core
 # period, so the synchronizer keeps its full resolution time.
-set_max_delay 904 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells {u_config/u_update_req_sync/stage1* u_config/u_capture_req_sync/stage1*}]
+set_max_delay 904 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {u_config/u_update_req_sync/stage1*/D u_config/u_capture_req_sync/stage1*/D}]
 # The levels change once per handshake phase and no edge of one clock has a fixed relation to the other.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_cells {u_config/u_update_req_sync/stage1* u_config/u_capture_req_sync/stage1*}]
 
 # The update and capture answers and the core-reset flag enter the ring
 # domain through two-flop synchronizers, bounded like the requests.
-set_max_delay 904 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_ring/u_update_ack_sync/stage1* u_ring/u_capture_ack_sync/stage1* u_ring/u_core_reset_sync/stage1*}]
+set_max_delay 904 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_ring/u_update_ack_sync/stage1*/D u_ring/u_capture_ack_sync/stage1*/D u_ring/u_core_reset_sync/stage1*/D}]
 # Levels again, with no edge relation between the clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_ring/u_update_ack_sync/stage1* u_ring/u_capture_ack_sync/stage1* u_ring/u_core_reset_sync/stage1*}]
 
