@@ -25,6 +25,13 @@ stays open (see Open items). Each table names its run. Under Open items an
 earlier run is named where a figure is compared with it or a cause was
 traced on it. Figures that rest on the SRAM models are marked as estimates.
 
+Release 1.0's constraints held ``scan_en`` at 0 in ``func`` and at 1 in
+``shift``, so its sign-off, its figures and its views time no path from
+``scan_en``. The constraints from commit 08db264 time it in ``func`` (Port
+budgets). No layout of those constraints has been signed off yet, so the
+layout figures and the views named here are release 1.0's, which do not
+cover ``scan_en`` (see Open items).
+
 Outline and pins
 ----------------
 
@@ -256,11 +263,20 @@ outside delay is 0 at every port in both modes.
      - 10 ns (half the ring period)
      - 2.5 ns
      - ``BUFx2_ASAP7_75t_L``, 4 fF
-   * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[12:0]``,
-       ``scan_out[12:0]``
+   * - ``rst_n``, ``scan_in[12:0]``, ``scan_out[12:0]``
      - ``clk``
      - 452 ps (50%)
      - 2.5 ns
+     - ``BUFx2_ASAP7_75t_L``, 4 fF
+   * - ``scan_en``
+     - ``clk`` at the core domain, ``ring_clk`` at the ring domain
+     - 452 ps (50% of the core period)
+     - held at 1
+     - ``BUFx2_ASAP7_75t_L``, 4 fF
+   * - ``scan_mode``
+     - ``clk``
+     - 452 ps, reaching no timed path
+     - 2.5 ns, reaching no timed path
      - ``BUFx2_ASAP7_75t_L``, 4 fF
    * - ``scan_in[15:13]``, ``scan_out[15:13]``
      - ``ring_clk``
@@ -268,12 +284,22 @@ outside delay is 0 at every port in both modes.
      - 2.5 ns
      - ``BUFx2_ASAP7_75t_L``, 4 fF
 
+``scan_en`` reaches every scan flop and clock gate. In ``func`` its setup
+and hold are timed against the core clock at those of the core domain, with
+the 452 ps inside budget, and against the ring clock at those of the ring
+domain, with the budget of ``scan_in[15:13]``. Across the clocks each
+pairing keeps a bound of 10 ns, as a crossing. In
+``shift`` it is held at 1. ``scan_mode`` is a static pin: it is held at 0 in
+``func``, so that the reset bypass is no functional path, and at 1 in
+``shift``, so no path from it is timed in either mode. The tester must set it
+before the clocks run and hold it.
+
 In scan shift both clocks run at 5 ns, every port other than the clocks is
 timed with a ``BUFx2_ASAP7_75t_L`` and 4 fF, and both resets are held high,
 so the tester must keep them inactive while it shifts. Every output is driven
 by a register, and every port has a buffer of its own.
 
-With these budgets run ``full13_c16`` passed sign-off with setup at +3.4 ps
+With these budgets, but ``scan_en`` held at 0, run ``full13_c16`` passed sign-off with setup at +3.4 ps
 (SS) and hold at +6.4 ps (FF) in the functional mode, and setup at
 +741.3 ps (SS) in shift. Paths into and out of the SRAMs are part of these
 figures, so they are estimates (see SRAM estimates).
@@ -452,8 +478,9 @@ with either the stand-alone or the sourced constraints at any corner, while
 sign-off's own ``shift`` timing reaches every one of them. What sign-off
 does differently is not found yet.
 
-The Liberty models time the ``func`` mode only, with ``scan_en`` and
-``scan_mode`` low. Their arcs count from the clock pin with the block's
+The Liberty models time the ``func`` mode only, with ``scan_mode`` low.
+Release 1.0's models also hold ``scan_en`` low; those that the flow writes
+from commit 08db264 time it. Their arcs count from the clock pin with the block's
 clock tree inside, so they must be timed with a propagated clock. With an
 ideal clock the timer moves every arc by the tree's shortest or longest
 path instead. The port budgets count from the mean clock arrival at the
@@ -540,6 +567,13 @@ Open items
 These items stand in ``signoff/pending`` or among the README's open items,
 each with the run that measured it. The clock-layer item is also in the
 Balta-FRM rule conformance.
+
+- ``scan_en`` timing: release 1.0 was signed off with ``scan_en`` held
+  constant in both modes, so no check covered its paths to the 18,403 scan
+  flop and clock-gate enable pins. The constraints from commit 08db264 time
+  them in ``func``, and the flow builds the enable's tree for the 452 ps
+  budget (``runs/scan_enable_timing.rst``). No layout of those constraints
+  has reached sign-off yet.
 
 - Clock wiring above the last buffer level off M6/M7
   (``clock_trunk_layers``): 75.8 of 16,643.1 um (99.54% on M6/M7) in

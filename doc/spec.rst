@@ -326,10 +326,20 @@ in both modes. Setup is closed at SS, 0.63 V and 100 C with a 5% OCV derate,
 and hold at SS and FF.
 
 In ``func`` we hold ``scan_mode`` at 0 so that the reset bypass is not timed
-as a functional path. ``scan_en`` stays a timed input there, because the
-enable must be timed in some mode. It must reach every scan flop and every
-clock gate within the 452 ps inside budget of a test input, so it is buffered
-as a high-fanout net.
+as a functional path, and ``shift`` holds it at 1, so it is a static pin that
+no timed path starts from. ``scan_en`` stays a timed input in ``func``,
+because the enable must be timed in some mode. It must reach every scan flop
+and every clock gate of the core domain within the 452 ps inside budget of a
+test input, setup and hold timed against the core clock. In the ring domain
+it is timed against the ring clock with the budget of ``scan_in[15:13]``: a
+bound counted from the core clock's budget would count from a core
+register's clock arrival, which the flow's stages read before their
+parasitics and sign-off after them, so the two would not read one bound.
+The enable has a tree of its own, built after placement and again after the
+clock gates are copied: SLVT buffers, up to 16 flops or 8 clock gates on a
+leaf and 4 on each upper level, each upper buffer at the point of its subtree nearest its
+driver, repeaters every 100 um on longer branches, and a subtree of its own
+for the clock gates, which take the enable ahead of their registers' clock.
 
 Resets
 ~~~~~~
@@ -640,7 +650,9 @@ register near its pin.
      - 2.5 ns
 
 The lane ports have the larger outside share because their adapters sit
-across the neighbor block. The minimum input and output delay is 0 at
+across the neighbor block. ``scan_mode`` reaches no timed path, and
+``scan_en`` keeps its 452 ps inside budget at the core domain's registers
+(Clocks and modes). The minimum input and output delay is 0 at
 every port.
 
 Grant to lane

@@ -46,3 +46,4 @@ full12_c16,ade1057 (flow 240434f),sign-off (SIGNOFF PASS),0.002386,0.0,0.006735,
 full13_c16,ade1057 (flow c8ed670),ECO with leaf and trunk mend,0.0071,0.0,0.0064,,0,
 full13_c16,ade1057 (flow c8ed670),sign-off (SIGNOFF PASS),0.003374,0.0,0.006371,,0,
 full14_c16,ade1057 (flow c8ed670),sign-off (SIGNOFF PASS),0.003374,0.0,0.006371,,0,
+full15_c16 (third start),ade1057 (flow b0e3031),tree stage setup repair; stopped before the route,-0.0475,-57.8,,,,

@@ -1,0 +1,252 @@
+Scan enable timing in func
+==========================
+
+The specification (Clocks and modes) gives ``scan_en`` the 452 ps inside
+budget of a test input in ``func``, to every scan flop and clock gate. Up
+to commit 604643e the constraints held it at 0 in ``func`` outside the flow
+and at 1 in ``shift``, and the flow's own stages, which left it free, cut
+its setup paths (``set_false_path -setup -from [get_ports scan_en]``) and
+its hold into the ring clock. No check of any mode covered a path from
+``scan_en``. Release 1.0 (c56edf5, run ``full13_c16``) was signed off so.
+
+This record covers commits ead0310, 1b2dabb, b0e3031, 9609fe2 and 08db264, which
+time the enable and build its tree for the budget, and the starts of run
+``full15_c16``, the ``make signoff`` that lays them out. The machine of the earlier runs had been
+replaced, so nothing of their builds was left, and every figure here comes
+from this session's builds.
+
+What the constraints do now
+---------------------------
+
+- ``constraints/func.sdc`` leaves ``scan_en`` free in every session. Its
+  452 ps input delay (``-min 0``) against the core clock's mean arrival
+  times setup and hold at the core domain's scan flop SE pins and clock-gate
+  test enables.
+- The ring domain's scan flops and gates take the enable against the ring
+  clock, with a second input delay of 452 ps (``-min 0``) against the ring
+  clock's mean arrival, as ``scan_in[15:13]`` do. The core-clock delay into
+  the ring domain and the ring-clock delay into the core domain keep a
+  bound of half a ring period (``set_max_delay 10000
+  -ignore_clock_latency``) with their hold checks removed, as the other
+  crossings. With full false paths there (b0e3031), ``signoff run
+  --early`` on the third start's placed database failed ``constrained``
+  (no bound on 2,260 and 15,770 endpoints); with the bounds (9609fe2) it
+  passed (constrained 19 of 19, exceptions 3 of 3, sdc 21 of 21).
+- ``::flow_shift_paths`` is gone from the flow and the own checks: the
+  flow, sign-off, the own checks and the views read one ``func`` mode.
+- ``constraints/shift.sdc`` is unchanged: ``scan_en`` is 1 there, which is
+  what the mode is.
+
+Other ports that the documents call timed
+-----------------------------------------
+
+The constraints hold two more ports constant:
+
+- ``scan_mode`` is held at 0 in ``func`` and at 1 in ``shift``. The
+  specification holds it at 0 in ``func`` on purpose, so that the reset
+  bypass is no functional path, so it is a static pin that no mode times.
+  The integration notes' port budget table listed it with the other test
+  inputs at 452 ps; it now has a row of its own that says that no timed
+  path starts from it, and the specification says it is static.
+- ``rst_n`` and ``ring_rst_n`` are held at 1 in ``shift``; both are timed in
+  ``func``, which the documents promise.
+
+No other case analysis, false path or disabled arc touches a port. The
+crossings' false hold paths are documented with their bounds.
+
+Before and after
+----------------
+
+``runs/trials/scan_enable_paths.tcl`` reports the worst ``scan_en`` setup
+and hold slack at SS and FF in one session with both corners, with a given
+constraints file. On the placed databases of the first and third starts of
+``full15_c16`` (ideal clocks, placement parasitics; the before row is the
+same on both):
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraints
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - 604643e (before), as sign-off read them
+     - no path timed
+     - no path timed
+     - no path timed
+     - no path timed
+   * - ead0310, first start
+     - +38.6 ps
+     - +152.1 ps
+     - +145.2 ps
+     - +92.3 ps
+   * - b0e3031, third start
+     - +26.0 ps
+     - +132.5 ps
+     - +132.8 ps
+     - +95.3 ps
+
+The sign-off figures at SS and FF that the issue asks for need a routed
+layout of these constraints, and run ``full15_c16`` had not reached one
+when this record was written (below).
+
+The tree
+--------
+
+``flow/stages/scan_enable_tree.tcl`` builds the tree after stitching and
+again after the clock gates are copied. Its first form in this session
+(LVT, 16 sinks a leaf and 8 buffers an upper level, each at the centre of
+what it drives, a root beside the pin and repeaters every 80 um) missed by
+53.5 ps on the placed database of this session's first build (-51.3 ps
+before the placement's sizing and -39.6 ps after it, in its repair log; the
+commit message of ead0310 calls that form the old tree). Trials then
+rebuilt the tree alone on that database (``runs/trials/scan_enable_tree.tcl``
+with ``runs/trials/scan_enable_tree_variants.tcl``: placement parasitics,
+ideal clocks, worst SE slack at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - worst SE slack
+   * - SLVT, 8 an upper level, at centres, repeaters every 80 um
+     - +0.6 ps
+   * - the same, repeaters every 50, 110 or 150 um
+     - -6.6, -11.7, -40.7 ps
+   * - SLVT, each upper buffer at the point of its subtree's box nearest
+       its driver, 8 an upper level, repeaters every 80 um
+     - +20.1 ps
+   * - the same, 4 an upper level, repeaters every 80 or 110 um
+     - +36.9, +37.7 ps
+   * - the same with 24 or 32 sinks on a BUFx6f leaf
+     - +29.8 ps
+
+The flow keeps the last but one with repeaters every 100 um. The upper
+levels' centres were the main loss: a branch ran from the pin to the
+centre of a half of the die and back towards the pin side.
+
+After the clock tree
+--------------------
+
+The first start of ``full15_c16`` (ead0310) was stopped in the clock tree
+stage's repair. On its tree database (``5_cts_built.odb``, propagated
+clocks, placement parasitics, SS), ``runs/trials/scan_enable_ring.tcl``
+read the scan enable:
+
+- into the ring domain, -308.3 ps under ead0310's bound
+  (``set_max_delay 904 -ignore_clock_latency``): the core-clock input delay
+  counts from its reference register's clock arrival, 399.3 ps there, which
+  ``-ignore_clock_latency`` keeps. With the mean arrival added back into
+  the bound (``runs/trials/scan_enable_ring_bound.sdc``) the same session
+  read -34.0 ps, because it read the constraints before its parasitics, as
+  the flow's stages do, and took a mean of 274.3 ps where the mean with the
+  parasitics is 378.5 ps. The flow and sign-off, which reads the
+  constraints after its parasitics, would read two bounds. The ring domain is therefore
+  timed against the ring clock (1b2dabb).
+- at the core domain's clock gates, -78.5 ps, against -61.1 ps at the
+  flops. The gates take the enable ahead of their registers' clock: the
+  worst, ``u_rx/u_store/g_row[4].u_gate/u_icg``, is clocked at 261.5 ps
+  against the reference register's 418.5 ps, so its path has about 150 ps
+  less than a flop's. The worst flop, ``u_rx/u_lookup/matched_hit[5]``, is
+  clocked at 286.6 ps against 399.3 ps. At this stage the clock's sinks
+  spread over 109 ps at SS (314.3 to 429.4 ps in the tree stage's last
+  balance pass); ``full13_c16``'s routed tree spread over 53.0 ps.
+
+Trials on that database, each rebuilding the tree alone
+(``runs/trials/scan_enable_tree_cts.tcl`` with
+``runs/trials/scan_enable_tree_cts_variants.tcl``; worst slack at SS and the
+number of failing enable pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - flops
+     - gates
+   * - one subtree for flops and gates (ead0310)
+     - -61.1 ps
+     - -78.5 ps
+   * - gates on a subtree of their own, 16 to a BUFx4f leaf (1b2dabb)
+     - -66.7 ps, 7,901
+     - -82.5 ps, 338
+   * - the same with upper buffers within 20 or 40 um of their driver
+       merged into it, up to 8
+     - not read
+     - -89.2 ps
+   * - gates 8 to a BUFx12f leaf (b0e3031)
+     - -54.3 ps, 6,439
+     - -69.6 ps, 329
+   * - the same with repeaters every 70 or 60 um
+     - -59.8, -56.3 ps
+     - -66.1, -86.0 ps
+
+The first row's figures come from the stage's own tree, the others from
+the tree rebuilt in the trial, so they differ by the placement of its
+buffers as well.
+
+A global route of the same tree database with the stage's layer settings
+(``runs/trials/scan_enable_grt.tcl``, 1b2dabb's tree as the stage built it,
+no repair) left no overflow and read, with global-route parasitics at SS,
+7,089 flop SE pins and 240 gate enables failing and -148.3 ps at worst,
+where one leaf (``scan_en_tree_571``, 9 sinks, 14.8 fF) took 146.3 ps; at
+FF -3.3 ps. The stage's timing repair then runs on these paths.
+
+The clock tree stage's repair of the second start (1b2dabb) ran for 4 min
+over 6,100 failing endpoints without converging: its worst slack moved
+between -43.1 and -59.3 ps and its total from -104,468 to -166,433 ps,
+on the gate enables of ``u_rx/u_store``. That start was stopped there.
+
+Run full15_c16
+--------------
+
+Each start is ``make signoff SIGNOFF_FLAGS=--record`` in one clone under
+``/var/cache/balta-frm/full15`` with an empty HOME and the locked limits
+beside it, brought to the commit named by ``git pull``. The first start
+took this session's synthesis (built from an empty build folder), the
+restricted kit and the floorplan, grid and scan stages by content; each
+later start reran what its commit's content changed, from the floorplan on
+(``constraints/func.sdc`` is an input of every stage from the floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - commit
+     - how it ended
+   * - first
+     - ead0310
+     - stopped in the tree stage's repair: scan_en into the ring domain
+       read -308 ps under its bound (above)
+   * - second
+     - 1b2dabb
+     - stopped after 4 min of the tree stage's repair, which did not
+       converge (above)
+   * - third
+     - b0e3031
+     - placement met scan_en by +26.0 ps at SS (above); the tree stage's
+       setup repair ran 4,118 iterations over the 4,065 failing endpoints
+       and ended at -47.5 ps with 6,170 failing and -57,826 ps in all, on
+       the gate enables of ``u_rx/u_store`` ("Unable to repair all setup
+       violations"); stopped in the hold repair, because ``signoff run
+       --early`` failed on b0e3031's constraints (above)
+   * - fourth
+     - 9609fe2
+     - stopped in the tree stage's repair, which worked on
+       ``u_ring/u_update_ack_sync/stage1``'s SE pin at -276.1 ps: the
+       crossings' bounds of 904 ps named the synchronizers' first stages as
+       whole cells, so scan_en's core-clock delay into that stage took the
+       904 ps bound in place of the 10 ns one, and its reference register's
+       clock arrival with it. The crossings' bounds now end at the first
+       stages' D pins (08db264); on the same tree database that
+       pin's worst path is then bounded at 10 ns, the D pins keep their
+       bounds (+161.5 ps at worst), and the worst enable reads -60.4 ps at
+       a ``u_rx/u_store`` clock gate before repair
+   * - fifth
+     - 08db264
+     - started at 03:01:26; running when this record was written
+
+No start has reached the route, so there is no routed database and no
+sign-off timing of these constraints. The sign-off figures at SS and FF
+that the issue asks for, and whether the layout meets the 452 ps budget,
+stay open.

@@ -38,6 +38,19 @@ with an empty build folder and an empty HOME, in 5 h 28 min. It gave SIGNOFF
 PASS with the same figures, every own check passed, and its final DEF has
 the same sha256 as `full13_c16`'s.
 
+**Release 1.0 did not time `scan_en`.** Its constraints held the enable at
+0 in `func` and at 1 in `shift`, and the flow cut its setup paths, so no
+check covered its paths to the scan flops' SE pins and the clock gates'
+test enables, although the specification gives it a 452 ps budget in
+`func`. The constraints on main from commit 08db264 time it: against the
+core clock with the 452 ps inside budget at the core domain's scan flops and
+clock gates, and against the ring clock at the ring domain's, as
+`scan_in[15:13]` are: 18,403 enable pins in all, 17,778 flops and 625 gates
+with their copies. The flow builds the enable a tree of its
+own for that budget (`runs/scan_enable_timing.rst`). No layout of these
+constraints has reached sign-off yet, so the figures below are release
+1.0's and say nothing of `scan_en`.
+
 The route stage splits the trunk pass by tree-level parity and repairs
 what the two passes leave, and the ECO then mends the trunk nets still off
 M6/M7 in three fenced sessions. Together they took the trunk figure from
@@ -62,6 +75,7 @@ figures.
 | ring clock | 20 ns | met in func | `full13_c16` |
 | scan shift | 5 ns | met: setup +741.3 ps at SS, hold +6.4 ps at FF in shift | `full13_c16`, make signoff |
 | port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full13_c16` |
+| `scan_en` to every scan flop and clock gate in `func` | 452 ps inside budget, setup and hold | not measured on a routed layout: release 1.0 held `scan_en` constant, and no layout of the constraints from 08db264 has reached sign-off; at placement (ideal clocks) setup +26.0 ps at SS and hold +95.3 ps at FF, where the constraints of release 1.0 time no path (`full15_c16`, b0e3031) | `runs/scan_enable_timing.rst` |
 | transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full13_c16`; `tb/carrier_capacity.py` |
 | receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full13_c16`; `tb/carrier_capacity.py` |
 | slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full13_c16` |
@@ -89,6 +103,20 @@ and 32 carriers, run `synth_first`).
 
 ## Open items
 
+- `scan_en` timing (specification, Clocks and modes): the constraints from
+  08db264 time it, and no layout of them has been signed off
+  (`runs/scan_enable_timing.rst`). Into the ring domain it is timed against
+  the ring clock, not against the core clock's 452 ps inside budget,
+  because a bound counted from the core clock's budget counts from a core
+  register's clock arrival. Adding the mean arrival back into the bound
+  would make the flow and sign-off read two bounds, since the flow's stages
+  read the constraints before their parasitics (a mean of 274.3 ps against
+  378.5 ps after them, on the tree stage's database of `full15_c16`).
+- The clock gates take `scan_en` ahead of their registers' clock, about
+  120 to 150 ps before the reference register at the tree stage, so their
+  paths have that much less of the 452 ps budget; on the tree stage's
+  database they missed by up to 69.6 ps and the flops by up to 54.3 ps
+  before repair (`runs/scan_enable_timing.rst`).
 - Trunk wiring above the last buffer level (`clock_trunk_layers`): 99.54%
   of 16,643.1 um on M6/M7 in `full13_c16` (75.8 um off), after six
   attempts: the stock route with the trunk rule (94.90%), the single
