@@ -244,7 +244,13 @@ later start reran what its commit's content changed, from the floorplan on
        a ``u_rx/u_store`` clock gate before repair
    * - fifth
      - 08db264
-     - started at 03:01:26; running when this record was written
+     - started at 03:01:26. The tree stage's setup repair started from
+       -283.5 ps with 5,125 failing endpoints (the worst, as in every start,
+       the gates' enable inputs from their own registers, which the repair
+       closes) and ended at -36.7 ps with 5,342 failing and -55,501 ps in
+       all, at ``u_rx/u_store/g_row[0].bits[41]``'s SE pin ("Unable to
+       repair all setup violations"). It was in the hold repair when this
+       record was written.
 
 No start has reached the route, so there is no routed database and no
 sign-off timing of these constraints. The sign-off figures at SS and FF
