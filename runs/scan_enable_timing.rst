@@ -245,9 +245,9 @@ later start reran what its commit's content changed, from the floorplan on
    * - fifth
      - 08db264
      - started at 03:01:26. The tree stage's setup repair started from
-       -283.5 ps with 5,125 failing endpoints (the worst, as in every start,
-       the gates' enable inputs from their own registers, which the repair
-       closes) and ended at -36.7 ps with 5,342 failing and -55,501 ps in
+       -283.5 ps with 5,125 failing endpoints (the worst there,
+       ``u_config/u_active_gate/u_icg_clone_23/ENA``, a gate's enable from
+       its own logic, as in the earlier starts) and ended at -36.7 ps with 5,342 failing and -55,501 ps in
        all, at ``u_rx/u_store/g_row[0].bits[41]``'s SE pin ("Unable to
        repair all setup violations"). It was in the hold repair when this
        record was written.
