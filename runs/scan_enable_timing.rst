@@ -249,10 +249,20 @@ later start reran what its commit's content changed, from the floorplan on
        ``u_config/u_active_gate/u_icg_clone_23/ENA``, a gate's enable from
        its own logic, as in the earlier starts) and ended at -36.7 ps with 5,342 failing and -55,501 ps in
        all, at ``u_rx/u_store/g_row[0].bits[41]``'s SE pin ("Unable to
-       repair all setup violations"). It was in the hold repair when this
-       record was written.
+       repair all setup violations"). After the hold repair the stage read
+       setup -39.7 ps at SS (-51,386 ps in all), +92.0 ps at FF, and hold
+       +24.0 ps at SS and +11.7 ps at FF. The global route stage left no
+       overflow and read -56.4 ps at SS with 2,173 failing endpoints
+       (-22,138 ps in all; hold +24.3 ps at SS and +7.9 ps at FF). Its
+       timing repair then stopped the run: after 52 iterations (worst
+       -86.2 ps, then -49.1 ps) the incremental global route failed with
+       "[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
+       (76, 244) usage=65535 limit=3300" (``global_route.tcl`` line 78),
+       which no earlier run met
 
 No start has reached the route, so there is no routed database and no
-sign-off timing of these constraints. The sign-off figures at SS and FF
+sign-off timing of these constraints. The global route stage's repair as
+it stands fails on this design with the enable timed, and what in the
+repair leads the router to that usage was not traced. The sign-off figures at SS and FF
 that the issue asks for, and whether the layout meets the 452 ps budget,
 stay open.
