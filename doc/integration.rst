@@ -573,7 +573,9 @@ Balta-FRM rule conformance.
   flop and clock-gate enable pins. The constraints from commit 08db264 time
   them in ``func``, and the flow builds the enable's tree for the 452 ps
   budget (``runs/scan_enable_timing.rst``). No layout of those constraints
-  has reached sign-off yet.
+  has reached sign-off yet: the latest start of run ``full15_c16`` read
+  -56.4 ps at SS at global route, on enable pins, and the global route
+  stage's timing repair stopped with GRT-0228.
 
 - Clock wiring above the last buffer level off M6/M7
   (``clock_trunk_layers``): 75.8 of 16,643.1 um (99.54% on M6/M7) in

@@ -105,7 +105,11 @@ and 32 carriers, run `synth_first`).
 
 - `scan_en` timing (specification, Clocks and modes): the constraints from
   08db264 time it, and no layout of them has been signed off
-  (`runs/scan_enable_timing.rst`). Into the ring domain it is timed against
+  (`runs/scan_enable_timing.rst`). The latest start of run `full15_c16`
+  ended the tree stage at -39.7 ps at SS and read -56.4 ps at global route,
+  all on enable pins, and the global route stage's timing repair then
+  stopped with GRT-0228 (an edge usage of 65535), so no start has reached
+  the route. Into the ring domain it is timed against
   the ring clock, not against the core clock's 452 ps inside budget,
   because a bound counted from the core clock's budget counts from a core
   register's clock arrival. Adding the mean arrival back into the bound
