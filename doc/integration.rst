@@ -574,7 +574,7 @@ Balta-FRM rule conformance.
   them in ``func``, and the flow builds the enable's tree for the 452 ps
   budget (``runs/scan_enable_timing.rst``). No layout of those constraints
   has reached sign-off yet: the latest start of run ``full15_c16`` read
-  -56.4 ps at SS at global route, on enable pins, and the global route
+  -56.4 ps at SS at global route, worst on a clock gate's test enable, and the global route
   stage's timing repair stopped with GRT-0228.
 
 - Clock wiring above the last buffer level off M6/M7

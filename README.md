@@ -107,7 +107,7 @@ and 32 carriers, run `synth_first`).
   08db264 time it, and no layout of them has been signed off
   (`runs/scan_enable_timing.rst`). The latest start of run `full15_c16`
   ended the tree stage at -39.7 ps at SS and read -56.4 ps at global route,
-  all on enable pins, and the global route stage's timing repair then
+  worst on a clock gate's test enable, and the global route stage's timing repair then
   stopped with GRT-0228 (an edge usage of 65535), so no start has reached
   the route. Into the ring domain it is timed against
   the ring clock, not against the core clock's 452 ps inside budget,
