@@ -260,6 +260,19 @@ later start reran what its commit's content changed, from the floorplan on
        (76, 244) usage=65535 limit=3300" (``global_route.tcl`` line 78),
        which no earlier run met
 
+A trial of the global route stage on the fifth start's ``5_cts.odb``
+(``runs/trials/scan_enable_grt_held.tcl``: the stage as at 08db264 with the
+2,896 nets of the enable's tree held from the timing repair by
+``set_dont_touch``) ran to its end without the router error. Its repair
+left the worst path where it was, -56.4 ps at SS at
+``u_rx/g_lane[3].u_lane/g_entry[0].u_gate/u_icg_clone_4/SE``, since that
+path's nets were held, and took the total from -22,138 ps to -6,805 ps
+and the failing endpoints from 2,173 to 1,046; hold +24.8 ps at SS and
++11.7 ps at FF, no overflow after the repair, and 285 port buffers added
+by the stage's port pass after the repair (the cause of that count was not
+traced). So the router error came with repair moves on the tree's nets in
+that start; which move, was not traced.
+
 No start has reached the route, so there is no routed database and no
 sign-off timing of these constraints. The global route stage's repair as
 it stands fails on this design with the enable timed, and what in the
