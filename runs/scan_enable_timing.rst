@@ -270,8 +270,9 @@ path's nets were held, and took the total from -22,138 ps to -6,805 ps
 and the failing endpoints from 2,173 to 1,046; hold +24.8 ps at SS and
 +11.7 ps at FF, no overflow after the repair, and 285 port buffers added
 by the stage's port pass after the repair (the cause of that count was not
-traced). So the router error came with repair moves on the tree's nets in
-that start; which move, was not traced.
+traced). With the tree's nets held the stage did not meet the router
+error; whether a repair move on those nets caused it in the fifth start was
+not traced.
 
 No start has reached the route, so there is no routed database and no
 sign-off timing of these constraints. The global route stage's repair as
