@@ -32,6 +32,11 @@ What the constraints do now
   --early`` on the third start's placed database failed ``constrained``
   (no bound on 2,260 and 15,770 endpoints); with the bounds (9609fe2) it
   passed (constrained 19 of 19, exceptions 3 of 3, sdc 21 of 21).
+- The handshake crossings' 904 ps bounds end at the synchronizers' first
+  stages' D pins (08db264), so that they no longer take scan_en's delay of
+  the other clock into those stages' SE pins. ``signoff run --early`` on the
+  same placed database passed again with 08db264 (constrained 19 of 19,
+  exceptions 3 of 3, sdc 21 of 21).
 - ``::flow_shift_paths`` is gone from the flow and the own checks: the
   flow, sign-off, the own checks and the views read one ``func`` mode.
 - ``constraints/shift.sdc`` is unchanged: ``scan_en`` is 1 there, which is
