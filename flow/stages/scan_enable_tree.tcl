@@ -14,7 +14,6 @@
 # The stage that clones clock gates sources this again, since each copy
 # adds a load to its gate's enable.
 set block [ord::get_db_block]
-set db [ord::get_db]
 set port_bterm [$block findBTerm scan_en]
 set port_net [$port_bterm getNet]
 
@@ -200,10 +199,10 @@ foreach driver $drivers {
     if {$steps < 2} {
       continue
     }
+    set along_y [expr {abs($to_y - $from_y)}]
     set feed $net
     for {set step 1} {$step < $steps} {incr step} {
       set run [expr {double($length) * $step / $steps}]
-      set along_y [expr {abs($to_y - $from_y)}]
       if {$run <= $along_y} {
         set x $from_x
         set y [expr {int($from_y + ($to_y >= $from_y ? $run : -$run))}]
