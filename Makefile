@@ -129,7 +129,7 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts.sum
 route: $(BUILD)/6_route.odb
 
 $(STAMPS)/global_route.sum: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$(BUILD)/5_cts.odb $(STAMPS)/platform.done flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/scripts/split_clock_leaves.tcl flow/stages/global_route.tcl flow/scripts/port_buffers.tcl constraints/func.sdc,)
+	$(call stamp,$(BUILD)/5_cts.odb $(STAMPS)/platform.done flow/scripts/corners.tcl flow/stages/common.tcl flow/scripts/stage_figures.tcl flow/scripts/repair.tcl flow/scripts/split_clock_leaves.tcl flow/stages/global_route.tcl flow/scripts/port_buffers.tcl flow/scripts/scan_enable_nets.tcl constraints/func.sdc,)
 
 $(BUILD)/6_grt.odb: $(STAMPS)/global_route.sum
 	rm -f $@

@@ -2,6 +2,7 @@ source flow/scripts/corners.tcl
 source flow/scripts/stage_figures.tcl
 source flow/scripts/repair.tcl
 source flow/scripts/port_buffers.tcl
+source flow/scripts/scan_enable_nets.tcl
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -29,6 +30,21 @@ if {[llength [split_clock_leaves]] > 0} {
 }
 apply_clock_trunk_rule
 
+# SCAN ENABLE BRANCHES
+# scan_en runs from the north-west corner to the far side of the block
+# within 452 ps (specification, Clocks and modes). The branch nets of its
+# tree, those that drive tree buffers, take the clock layer range (M6/M7)
+# in the first global route, where the wire has about a third of the
+# resistance of the signal average (build/platform/asap7/setRC.tcl), and
+# are signal nets again before anything else reads them. Their guides then
+# keep the detailed router on M6/M7 by cost, as for the trunk before its
+# own pass.
+lassign [scan_enable_tree_nets] scan_enable_branches scan_enable_nets
+foreach net $scan_enable_branches {
+  $net setSigType CLOCK
+}
+utl::report "figure global_route scan_enable_branch_nets [llength $scan_enable_branches]"
+
 # CAPACITY
 # M6 and M7 already lose one track in four to the reserved obstructions, so
 # they keep all that is left. With 0.05 there, three overflow iterations on
@@ -55,6 +71,9 @@ pin_access
 utl::teeStringBegin
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion -verbose
 set log [utl::teeStringEnd]
+foreach net $scan_enable_branches {
+  $net setSigType SIGNAL
+}
 set overflow [route_overflow $log]
 utl::report "figure global_route overflow $overflow"
 # A congested trunk net is routed here without its spacing rule, with only
@@ -75,7 +94,15 @@ global_route -start_incremental
 # global routes to extracted wires (7 pins up to 1.3 ps over 320 ps at SS in
 # run full_c16, which repaired with no margin).
 repair_design -slew_margin 10 -cap_margin 10
+# The enable's tree is held from this repair. Without that, the repair of
+# run full15_c16's fifth start stopped in the incremental global route with
+# GRT-0228 (an edge usage of 65535); held, the same stage ran to its end
+# (runs/scan_enable_timing.rst). The ECO stage repairs what the tree still
+# misses on extracted wires.
+set scan_enable_held [lmap net $scan_enable_nets {sta::find_net [$net getName]}]
+set_dont_touch $scan_enable_held
 repair_setup_and_hold 0 10 100 200
+unset_dont_touch $scan_enable_held
 buffer_bare_ports global_route
 source $platform_dir/restrict/padding.tcl
 detailed_placement

@@ -74,6 +74,35 @@ proc scan_enable_buffer {master_name x y} {
   return $buffer
 }
 
+# SRAM BANKS
+# A leaf whose sinks stand on both sides of a bank is routed round the bank
+# on the leaf layers: one such leaf (scan_en_tree_569, five flops on both
+# sides of RX bank 0) read 32 fF and 87.7 ps of wire at SS on global routes.
+# Leaves therefore take their sinks from one side of a bank only: a sink
+# within a bank row's height is keyed by the row and by the number of banks
+# west of it, any other sink by nothing.
+set ::tree_banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::tree_banks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc sink_side {x y} {
+  set row ""
+  set west 0
+  foreach bank $::tree_banks {
+    lassign $bank x0 y0 x1 y1
+    if {$y >= $y0 && $y <= $y1} {
+      set row $y0
+      if {$x1 <= $x} {
+        incr west
+      }
+    }
+  }
+  return "$row/$west"
+}
+
 # Bottom-up levels over a list of {x y iterm} until at most four drivers
 # remain, with the fanout and cell of each level in levels (upper levels
 # repeat the last entry); returns those drivers and the number of levels.
@@ -86,7 +115,19 @@ proc build_levels {sinks levels} {
   while {[llength $sinks] > 4} {
     lassign [lindex $levels [expr {min($level, [llength $levels] - 1)}]] limit master_name
     set drivers {}
-    foreach cluster [split_by_location $sinks $limit] {
+    if {$level == 0} {
+      set sides {}
+      foreach sink $sinks {
+        dict lappend sides [sink_side {*}[lrange $sink 0 1]] $sink
+      }
+      set clusters {}
+      foreach side [dict values $sides] {
+        lappend clusters {*}[split_by_location $side $limit]
+      }
+    } else {
+      set clusters [split_by_location $sinks $limit]
+    }
+    foreach cluster $clusters {
       set sum_x 0
       set sum_y 0
       foreach sink $cluster {
