@@ -279,6 +279,45 @@ traced). With the tree's nets held the stage did not meet the router
 error; whether a repair move on those nets caused it in the fifth start was
 not traced.
 
+Global route trials on the fifth start's tree database
+------------------------------------------------------
+
+The fifth start's worst enable paths at global route were read again in
+detail on its ``5_cts.odb`` (SS, global-route parasitics, before the
+stage's repair). Each trial below is the global route stage with a change,
+run on that database; the figures are the worst ``scan_en`` setup slacks at
+SS before the stage's repair.
+
+- ``runs/trials/scan_enable_grt_layers.tcl``: the tree's branch nets (749
+  nets that drive tree buffers) take the clock layer range, M6/M7, in the
+  first global route, and the tree's nets are held from the repair. Worst
+  -79.3 ps at ``u_rx/g_lane[2].u_lane/g_byte[8].value[7]``'s SE pin, where
+  the upper part of the path gained but the last leaf,
+  ``scan_en_tree_569``, drove five flops on both sides of RX bank 0 (x 55.4
+  to 72.1 um): 32.0 fF and 87.7 ps of wire into the pin, at a slew of
+  263.8 ps. ``scan_en_tree_571``, the 146 ps leaf of the earlier trial,
+  stands across the same bank. The split by location ignored the banks.
+- ``runs/trials/scan_enable_grt_sides.tcl``: the same after the tree is
+  rebuilt by 07cf19e's tree script, whose leaves take sinks from one side of
+  a bank only, and legalized. Worst -28.6 ps, at a clock gate
+  (``u_rx/g_lane[2].u_lane/g_byte[3].u_gate/u_icg``) that sits behind a
+  hold buffer of the tree stage which the trial's rebuild left in place, so
+  the gate was a leaf sink of the flops' subtree; then -24.5 ps at another
+  gate and -16.9 ps at a flop SE pin. Total -2,829 ps over all endpoints
+  with the functional ones, which the repair then takes.
+- ``runs/trials/scan_enable_grt_fanout8.tcl`` with
+  ``runs/trials/scan_enable_tree_fanout8.tcl``: as the last with 8 in place
+  of 4 buffers to each upper level (BUFx16f), five levels with the root to
+  the flops in place of seven and four to the gates in place of five.
+  Worst -15.7 ps at the same gate behind the hold buffer, then -1.1 ps,
+  then +15.7 ps.
+
+07cf19e puts the first two into the flow (one side of a bank, branch nets
+on M6/M7 in the first global route, the tree held from the stage's repair)
+and starts the sixth start of ``full15_c16`` with them. The trial of eight
+to an upper level came in after that start had passed the placement, and
+the flow does not have it.
+
 No start has reached the route, so there is no routed database and no
 sign-off timing of these constraints. The global route stage's repair as
 it stands fails on this design with the enable timed, and what in the
