@@ -49,3 +49,5 @@ full14_c16,ade1057 (flow c8ed670),sign-off (SIGNOFF PASS),0.003374,0.0,0.006371,
 full15_c16 (third start),ade1057 (flow b0e3031),tree stage setup repair; stopped before the route,-0.0475,-57.8,,,,
 full15_c16 (fifth start),ade1057 (flow 08db264),tree stage setup repair,-0.0367,-55.5,,,,
 full15_c16 (fifth start),ade1057 (flow 08db264),global route before repair; its repair stopped with GRT-0228,-0.0564,-22.1,0.0079,0,,
+full15_c16 (sixth start),ade1057 (flow 07cf19e),tree stage setup repair,-0.0446,-57.3,0.0128,,,
+full15_c16 (sixth start),ade1057 (flow 07cf19e),global route after repair,-0.0324,-1.5,0.0103,0,,

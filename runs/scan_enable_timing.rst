@@ -264,6 +264,19 @@ later start reran what its commit's content changed, from the floorplan on
        "[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
        (76, 244) usage=65535 limit=3300" (``global_route.tcl`` line 78),
        which no earlier run met
+   * - sixth
+     - 07cf19e
+     - started at 05:31 from the placement (the tree script is an
+       input of the placement stage). The tree stage read setup -44.6 ps at
+       SS (-57,330 ps in all), worst at
+       ``u_rx/u_store/g_row[14].u_gate/u_icg_clone_3``'s test enable, and
+       hold +29.6 ps at SS and +12.8 ps at FF. The global route stage put
+       820 branch nets on M6/M7, left no overflow before or after its
+       repair, and its repair ran to its end: from -44.2 ps at SS (-4,067 ps
+       in all, worst on functional clock-gate enables) to -32.4 ps (-1,504
+       ps in all), worst at ``u_rx/g_lane[2].u_lane/g_entry[0].value[71]``'s
+       SE pin; hold +27.8 ps at SS and +10.3 ps at FF; 284 port buffers
+       added after the repair. The route then started
 
 A trial of the global route stage on the fifth start's ``5_cts.odb``
 (``runs/trials/scan_enable_grt_held.tcl``: the stage as at 08db264 with the
