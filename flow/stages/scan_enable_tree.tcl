@@ -5,7 +5,7 @@
 # corner. Fanout repair strings its buffers into chains up to a nanosecond
 # long, so the net gets a tree by location instead. Leaf buffers drive up
 # to 16 sinks from the centre of their sinks; each upper level drives up to
-# 4 buffers, until at most four remain, and a root buffer beside the pin
+# 8 buffers (BUFx16f), until at most four remain, and a root buffer beside the pin
 # drives those of the flops' subtree and of the clock gates' own (8 gates
 # to a leaf). Each buffer above the leaves stands at the point of its
 # subtree's box nearest to its driver, so that no branch runs past its sinks
@@ -171,7 +171,7 @@ proc build_levels {sinks levels} {
 
 # The clock gates take the enable before their registers' clock, since they
 # stand above them in the clock tree, so they get a subtree of their own,
-# two levels shallower than the flops', with 8 gates on a stronger leaf.
+# one level shallower than the flops', with 8 gates on a stronger leaf.
 set gate_sinks {}
 set flop_sinks {}
 foreach sink $sinks {
@@ -181,8 +181,8 @@ foreach sink $sinks {
     lappend flop_sinks $sink
   }
 }
-lassign [build_levels $flop_sinks {{16 BUFx4f_ASAP7_75t_SL} {4 BUFx12f_ASAP7_75t_SL} {4 BUFx16f_ASAP7_75t_SL}}] flop_tops flop_levels
-lassign [build_levels $gate_sinks {{8 BUFx12f_ASAP7_75t_SL} {4 BUFx16f_ASAP7_75t_SL}}] gate_tops gate_levels
+lassign [build_levels $flop_sinks {{16 BUFx4f_ASAP7_75t_SL} {8 BUFx16f_ASAP7_75t_SL}}] flop_tops flop_levels
+lassign [build_levels $gate_sinks {{8 BUFx12f_ASAP7_75t_SL} {8 BUFx16f_ASAP7_75t_SL}}] gate_tops gate_levels
 set sinks [concat $flop_tops $gate_tops]
 
 # ROOT
