@@ -51,3 +51,5 @@ full15_c16 (fifth start),ade1057 (flow 08db264),tree stage setup repair,-0.0367,
 full15_c16 (fifth start),ade1057 (flow 08db264),global route before repair; its repair stopped with GRT-0228,-0.0564,-22.1,0.0079,0,,
 full15_c16 (sixth start),ade1057 (flow 07cf19e),tree stage setup repair,-0.0446,-57.3,0.0128,,,
 full15_c16 (sixth start),ade1057 (flow 07cf19e),global route after repair,-0.0324,-1.5,0.0103,0,,
+full16_c16,ade1057 (flow a687841),tree stage setup repair,-0.0539,-65.3,0.0128,,,
+full16_c16,ade1057 (flow a687841),global route after repair,-0.0081,-0.065,0.0103,0,,

@@ -328,12 +328,38 @@ SS before the stage's repair.
 07cf19e puts the first two into the flow (one side of a bank, branch nets
 on M6/M7 in the first global route, the tree held from the stage's repair)
 and starts the sixth start of ``full15_c16`` with them. The trial of eight
-to an upper level came in after that start had passed the placement, and
-the flow does not have it.
+to an upper level came in after that start had passed the placement; the
+session ended while that start was in the route, and the machine was
+replaced before the next, so nothing of ``full15_c16``'s build was left.
 
-No start has reached the route, so there is no routed database and no
-sign-off timing of these constraints. The global route stage's repair as
-it stands fails on this design with the enable timed, and what in the
-repair leads the router to that usage was not traced. The sign-off figures at SS and FF
-that the issue asks for, and whether the layout meets the 452 ps budget,
-stay open.
+Run full16_c16
+--------------
+
+a687841 puts the trial of eight to an upper level into the flow. Run
+``full16_c16`` is ``make signoff SIGNOFF_FLAGS=--record`` of a687841 in a
+fresh clone under ``/var/cache/balta-frm/full16`` with an empty build
+folder, an empty HOME and the locked limits beside it, started at 14:22.
+
+- Synthesis 232 s, grid 159 s, placement 400 s, tree stage 1,149 s.
+- The tree log reads 18,406 sinks (627 clock gates), 1,888 buffers, five
+  levels with the root to the flops and four to the gates, 13 repeaters
+  (the sixth start of ``full15_c16``: 2,302 buffers, seven and five levels).
+- The tree stage read setup -53.9 ps at SS (-65,311 ps in all; the sixth
+  start -44.6 ps), worst at ``u_rx/u_store/g_row[1].u_gate/u_icg_clone_1``'s
+  test enable, whose clock arrives at 239.5 ps against the reference
+  register's 378.7 ps; hold +30.8 ps at SS and +12.8 ps at FF. Its setup
+  repair ended with "Unable to repair all setup violations" at that pin.
+- The global route stage put 374 branch nets on M6/M7 and left no
+  overflow. Before its repair it read -54.9 ps at SS (-3,470 ps in all),
+  worst on a functional clock-gate enable
+  (``u_rx/u_store/u_output_gate/u_icg/ENA``); its repair ran to its end at
+  -8.1 ps (-65.4 ps in all, 14 endpoints), worst at
+  ``u_rx/g_lane[4].u_lane/g_entry[0].u_gate/u_icg_clone_1``'s test enable
+  (the sixth start: -32.4 ps); hold +29.4 ps at SS and +10.3 ps at FF; 285
+  port buffers added after the repair.
+- That worst path takes 254.1 ps from the port's 452 ps to the gate, through
+  the root, a repeater, three tree buffers and two buffers of the tree
+  stage's repair, against the 246.0 ps that the gate's early clock (230.1 ps
+  against the reference register's 373.2 ps) and its setup time leave.
+
+The route started at 15:13.
