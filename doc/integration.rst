@@ -573,9 +573,8 @@ Balta-FRM rule conformance.
   flop and clock-gate enable pins. The constraints from commit 08db264 time
   them in ``func``, and the flow builds the enable's tree for the 452 ps
   budget (``runs/scan_enable_timing.rst``). No layout of those constraints
-  has reached sign-off yet: the latest start of run ``full15_c16`` read
-  -56.4 ps at SS at global route, worst on a clock gate's test enable, and the global route
-  stage's timing repair stopped with GRT-0228.
+  has reached sign-off yet: run ``full16_c16`` read -8.1 ps at SS after the
+  global route stage's repair, worst on a clock gate's test enable.
 
 - Clock wiring above the last buffer level off M6/M7
   (``clock_trunk_layers``): 75.8 of 16,643.1 um (99.54% on M6/M7) in

@@ -362,4 +362,29 @@ folder, an empty HOME and the locked limits beside it, started at 14:22.
   stage's repair, against the 246.0 ps that the gate's early clock (230.1 ps
   against the reference register's 373.2 ps) and its setup time leave.
 
-The route started at 15:13.
+The route stage started at 15:13. Its trunk passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations at the end
+     - nets left
+     - time (``full12_c16``)
+   * - even levels
+     - 332
+     - 146
+     - 36 min (17 min)
+   * - odd levels
+     - 647
+     - 236
+     - 73 min (34 min)
+   * - repair
+     - 3
+     - 1
+     - 1 h 49 min, peak 28.2 GB (39 min)
+
+The passes ended with about the figures of ``full12_c16`` but took two to
+three times as long, as the trunk sessions of the sixth start of
+``full15_c16`` did; the cause was not traced. The main detailed route
+started at 18:54.
