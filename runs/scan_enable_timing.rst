@@ -387,4 +387,15 @@ The route stage started at 15:13. Its trunk passes:
 The passes ended with about the figures of ``full12_c16`` but took two to
 three times as long, as the trunk sessions of the sixth start of
 ``full15_c16`` did; the cause was not traced. The main detailed route
-started at 18:54.
+started at 18:54; its iteration 0 left 27,088 violations after 38 min
+(``full5_c16``: 25,845 after 22 min). Nothing else ran on the machine then
+(load average 11 on 15 cores, the route's 12 threads); ``lscpu`` names an
+Intel Xeon at 2.00 GHz, and the processors of the earlier runs' machines
+were not recorded, so whether the machine explains the longer times is not
+known.
+
+``runs/trials/scan_enable_branch_layers.tcl`` reports the routed wire
+length of the tree's branch nets and leaf nets by layer, to show whether the
+detailed route kept the branch nets on M6/M7; on ``6_trunk.odb``, where
+the tree is not yet routed, it read 374 branch nets and 1,606 leaf nets,
+all unrouted.
