@@ -573,8 +573,10 @@ Balta-FRM rule conformance.
   flop and clock-gate enable pins. The constraints from commit 08db264 time
   them in ``func``, and the flow builds the enable's tree for the 452 ps
   budget (``runs/scan_enable_timing.rst``). No layout of those constraints
-  has reached sign-off yet: run ``full16_c16`` read -8.1 ps at SS after the
-  global route stage's repair, worst on a clock gate's test enable.
+  has reached sign-off yet. On the routed database of run ``full16_c16``,
+  with the route stage's extraction, they read setup +9.9 ps at SS (a clock
+  gate's test enable) and hold +36.7 ps at FF; its ECO, final stage and
+  sign-off are still to run.
 
 - Clock wiring above the last buffer level off M6/M7
   (``clock_trunk_layers``): 75.8 of 16,643.1 um (99.54% on M6/M7) in

@@ -394,8 +394,59 @@ Intel Xeon at 2.00 GHz, and the processors of the earlier runs' machines
 were not recorded, so whether the machine explains the longer times is not
 known.
 
+The route stage ended at 20:54 after 20,324 s with 0 violations and 0
+antenna violations. Its own figures, on its extraction with SS and FF
+loaded together: setup -0.3 ps at SS (-0.3 ps in all) and +146.9 ps at
+FF, hold +1.1 ps at SS and -3.3 ps at FF (-11.2 ps in all), which the ECO
+stage then repairs.
+
 ``runs/trials/scan_enable_branch_layers.tcl`` reports the routed wire
-length of the tree's branch nets and leaf nets by layer, to show whether the
-detailed route kept the branch nets on M6/M7; on ``6_trunk.odb``, where
-the tree is not yet routed, it read 374 branch nets and 1,606 leaf nets,
-all unrouted.
+length of the tree's nets by layer, each segment counting its longer
+side, vias apart. On ``6_route.odb`` the 374 branch nets have 12,951.9 um,
+74.16% of it on M6/M7 (M6 4,599.9 um, M7 5,005.0, M5 1,549.9, M4 1,344.7,
+M3 350.2, M2 102.3), so the detailed route kept about three quarters of
+the branch wiring on the layers that the global route gave it; the 1,606
+leaf nets have 17,863.8 um, 0.04% on M6/M7. (On ``6_trunk.odb``, with the
+tree not yet routed, the script read the same nets, all unrouted.)
+
+Routed figures
+~~~~~~~~~~~~~~
+
+``runs/trials/scan_enable_signoff_paths.tcl`` read ``6_route.odb`` with
+the route stage's extraction (``6_route.spef``), one corner a session and
+the constraints read before the parasitics, as sign-off reads them, with
+the constraints of 604643e (before) and of a687841 (after):
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraints
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - 604643e (before)
+     - no path timed
+     - no path timed
+     - no path timed
+     - no path timed
+   * - a687841 (after)
+     - +9.9 ps
+     - +58.3 ps
+     - +146.9 ps
+     - +36.7 ps
+
+The worst setup endpoint at SS is
+``u_rx/g_lane[4].u_lane/g_entry[1].u_gate/u_icg_clone_1``'s test enable
+(core clock group; the next two are the same gate of entry 0 and of lane
+5, +9.9 and +10.0 ps); the worst at FF is
+``u_rx/g_lane[2].u_lane/g_byte[6].value[5]``'s SE pin. The worst hold
+endpoints are SE pins of ``u_tx/g_lane[1].u_lane/txl_data[8]`` (SS) and
+``u_tx/g_lane[0].u_lane/txl_data[14]`` (FF). Into the ring domain, against
+the ring clock, the worst setup slack at SS is 19,118.5 ps.
+
+These are the routed database's figures on the flow's extraction, not
+sign-off's: sign-off reads the final database after the ECO with its own
+extraction. The ECO stage started at 20:54, and the session in which this
+record was written ended before it, the final stage and ``make signoff``
+could run, so the sign-off figures at SS and FF stay open.

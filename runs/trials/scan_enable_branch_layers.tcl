@@ -5,18 +5,22 @@ read_db $::env(DB)
 source flow/scripts/scan_enable_nets.tcl
 lassign [scan_enable_tree_nets] branches all
 set units [[ord::get_db_block] getDbUnitsPerMicron]
-set shape [odb::dbShape]
 foreach {kind nets} [list branch $branches leaf [lmap n $all {expr {[lsearch -exact $branches $n] < 0 ? $n : [continue]}}]] {
   set length {}
   set unrouted 0
   foreach net $nets {
     if {[$net getWire] eq "NULL"} { incr unrouted; continue }
-    set decoder [odb::dbWireShapeItr]
-    $decoder begin [$net getWire]
-    while {[$decoder next $shape]} {
-      if {[$shape isVia]} continue
-      set side [expr {max([$shape getDX], [$shape getDY])}]
-      dict incr length [[$shape getTechLayer] getName] $side
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} continue
+        set side [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+        dict incr length [[$shape getTechLayer] getName] $side
+      }
     }
   }
   set total 0

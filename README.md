@@ -75,7 +75,7 @@ figures.
 | ring clock | 20 ns | met in func | `full13_c16` |
 | scan shift | 5 ns | met: setup +741.3 ps at SS, hold +6.4 ps at FF in shift | `full13_c16`, make signoff |
 | port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full13_c16` |
-| `scan_en` to every scan flop and clock gate in `func` | 452 ps inside budget, setup and hold | not signed off: release 1.0 held `scan_en` constant, and no layout of the constraints from 08db264 has reached sign-off; with global-route parasitics setup -8.1 ps at SS after the repair, worst at a clock gate's test enable, hold +10.3 ps at FF over all paths (`full16_c16`, a687841); at placement (ideal clocks) setup +26.0 ps at SS and hold +95.3 ps at FF, where the constraints of release 1.0 time no path (`full15_c16`, b0e3031) | `runs/scan_enable_timing.rst` |
+| `scan_en` to every scan flop and clock gate in `func` | 452 ps inside budget, setup and hold | not signed off: release 1.0 held `scan_en` constant, and no layout of the constraints from 08db264 has reached sign-off. On the routed database of `full16_c16` (a687841) with the route stage's extraction, one corner a session: setup +9.9 ps at SS (a clock gate's test enable) and +146.9 ps at FF, hold +58.3 ps at SS and +36.7 ps at FF; the constraints of release 1.0 time no path there | `runs/scan_enable_timing.rst`, `full16_c16` route stage |
 | transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full13_c16`; `tb/carrier_capacity.py` |
 | receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full13_c16`; `tb/carrier_capacity.py` |
 | slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full13_c16` |
@@ -106,10 +106,11 @@ and 32 carriers, run `synth_first`).
 - `scan_en` timing (specification, Clocks and modes): the constraints from
   08db264 time it, and no layout of them has been signed off
   (`runs/scan_enable_timing.rst`). Run `full16_c16` (flow a687841, eight
-  buffers to each upper level of the enable's tree) read -53.9 ps at SS
-  after the tree stage and -8.1 ps after the global route stage's repair,
-  worst on a clock gate's test enable each time, with no overflow; its
-  route, ECO and sign-off had not ended when this was written. Into the ring domain it is timed against
+  buffers to each upper level of the enable's tree) read -8.1 ps at SS
+  after the global route stage's repair, and on its routed database, with
+  the route stage's extraction, +9.9 ps at SS for setup and +36.7 ps at FF
+  for hold, worst at clock gates' test enables for setup. Its ECO, final
+  stage and sign-off did not run in the session that routed it. Into the ring domain it is timed against
   the ring clock, not against the core clock's 452 ps inside budget,
   because a bound counted from the core clock's budget counts from a core
   register's clock arrival. Adding the mean arrival back into the bound
