@@ -62,6 +62,14 @@ M6/M7 in three fenced sessions. Together they took the trunk figure from
 project's conformance check does. The targets below give `full13_c16`'s
 figures.
 
+Every ECO script in the tree is a step of `make eco` and runs with the flow
+at every commit: the hold mend (`flow/scripts/mend_hold.tcl`), the windowed
+ECO route (`flow/scripts/eco_route.tcl`), the leaf mend
+(`flow/scripts/leaf_mend_session.tcl`) and the trunk mend
+(`flow/scripts/trunk_mend_session.tcl`). No ECO or metal patch is kept
+outside the flow. Whether the layout of `full16_c16` needs the leaf and
+trunk mends is known only once its ECO stage has run.
+
 ## Targets and measured results
 
 | target | required | measured | run, commit |
