@@ -113,12 +113,9 @@ and 32 carriers, run `synth_first`).
 
 - `scan_en` timing (specification, Clocks and modes): the constraints from
   08db264 time it, and no layout of them has been signed off
-  (`runs/scan_enable_timing.rst`). Run `full16_c16` (flow a687841, eight
-  buffers to each upper level of the enable's tree) read -8.1 ps at SS
-  after the global route stage's repair, and on its routed database, with
-  the route stage's extraction, +9.9 ps at SS for setup and +36.7 ps at FF
-  for hold, worst at clock gates' test enables for setup. Its ECO, final
-  stage and sign-off did not run in the session that routed it. Into the ring domain it is timed against
+  (`runs/scan_enable_timing.rst`). Run `full16_c16` has a routed database
+  of them, whose figures the targets table gives; its ECO, final stage and
+  sign-off are still to run. Into the ring domain it is timed against
   the ring clock, not against the core clock's 452 ps inside budget,
   because a bound counted from the core clock's budget counts from a core
   register's clock arrival. Adding the mean arrival back into the bound
