@@ -575,8 +575,8 @@ Balta-FRM rule conformance.
   budget (``runs/scan_enable_timing.rst``). No layout of those constraints
   has reached sign-off yet. On the routed database of run ``full16_c16``,
   with the route stage's extraction, they read setup +9.9 ps at SS (a clock
-  gate's test enable) and hold +36.7 ps at FF; its ECO, final stage and
-  sign-off are still to run.
+  gate's test enable) and hold +36.7 ps at FF. The ECO, final stage and
+  sign-off of a layout of them are still to run.
 
 - Clock wiring above the last buffer level off M6/M7
   (``clock_trunk_layers``): 75.8 of 16,643.1 um (99.54% on M6/M7) in

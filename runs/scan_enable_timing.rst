@@ -450,3 +450,36 @@ sign-off's: sign-off reads the final database after the ECO with its own
 extraction. The ECO stage started at 20:54, and the session in which this
 record was written ended before it, the final stage and ``make signoff``
 could run, so the sign-off figures at SS and FF stay open.
+
+Run full17_c16
+--------------
+
+The machine of ``full16_c16`` was replaced before the next session, and
+nothing of its build was left. Run ``full17_c16`` is ``make signoff
+SIGNOFF_FLAGS=--record`` of cb23706 (the flow of a687841; the commits after
+it change only documents and run records) in a fresh clone under
+``/var/cache/balta-frm/full17`` with an empty build folder and an empty
+HOME, started at 22:01, with nothing else running on the machine.
+
+- Synthesis 159 s, grid 127 s, placement 348 s, tree stage 939 s, global
+  route 936 s (``full16_c16``: 232, 159, 400, 1,149 and 1,113 s).
+- The global route stage's figures are ``full16_c16``'s: 374 branch nets,
+  no overflow, -54.9 ps at SS before its repair and -8.1 ps (-65.4 ps in
+  all) after it, hold +29.4 ps at SS and +10.3 ps at FF, 285 port buffers.
+- The trunk passes of the route stage took 34 min (332 violations, 146
+  nets left), 78 min (648 violations, 236 nets left; ``full16_c16``: 647)
+  and 106 min (3 violations, 1 net left). In the even-level pass the
+  router's pin access took 2 min and its iterations 0 and 1 took 11 min
+  each over the whole die for 833 nets among 25,243 fence obstructions.
+- The main detailed route started at 02:24; its iteration 0 left 27,109
+  violations (``full16_c16``: 27,088) and iteration 1 2,077.
+
+A whole ``make signoff`` of this design takes about nine hours on this
+machine: 51 min to the route stage, 5 h 39 min for it in ``full16_c16``,
+and, from ``full12_c16``'s times scaled by its route stage (9,000 s), about
+1 h 20 min for the ECO, 15 min for the final stage and an hour for the
+sign-off line. A session lasts eight, so the ECO, the final stage and the
+sign-off of this run wait for a session that finds its build folder again;
+the stamps are by content, so the same ``make`` in the clone then resumes
+at the first stage whose database is missing.
+

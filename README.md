@@ -67,8 +67,8 @@ at every commit: the hold mend (`flow/scripts/mend_hold.tcl`), the windowed
 ECO route (`flow/scripts/eco_route.tcl`), the leaf mend
 (`flow/scripts/leaf_mend_session.tcl`) and the trunk mend
 (`flow/scripts/trunk_mend_session.tcl`). No ECO or metal patch is kept
-outside the flow. Whether the layout of `full16_c16` needs the leaf and
-trunk mends is known only once its ECO stage has run.
+outside the flow. Whether the layout of these constraints needs the leaf
+and trunk mends is known only once an ECO stage has run on it.
 
 ## Targets and measured results
 
@@ -114,8 +114,11 @@ and 32 carriers, run `synth_first`).
 - `scan_en` timing (specification, Clocks and modes): the constraints from
   08db264 time it, and no layout of them has been signed off
   (`runs/scan_enable_timing.rst`). Run `full16_c16` has a routed database
-  of them, whose figures the targets table gives; its ECO, final stage and
-  sign-off are still to run. Into the ring domain it is timed against
+  of them, whose figures the targets table gives. Its build was lost with
+  its machine; run `full17_c16` lays the same commit out again. A whole
+  `make signoff` takes about nine hours on this machine, longer than a
+  session, so its ECO, final stage and sign-off wait for a session that
+  finds its build folder again. Into the ring domain it is timed against
   the ring clock, not against the core clock's 452 ps inside budget,
   because a bound counted from the core clock's budget counts from a core
   register's clock arrival. Adding the mean arrival back into the bound
