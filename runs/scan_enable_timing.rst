@@ -473,6 +473,17 @@ HOME, started at 22:01, with nothing else running on the machine.
   each over the whole die for 833 nets among 25,243 fence obstructions.
 - The main detailed route started at 02:24; its iteration 0 left 27,109
   violations (``full16_c16``: 27,088) and iteration 1 2,077.
+- The route stage ended at 04:22 after 20,602 s with 0 violations and 0
+  antenna violations. Its own figures over all paths: setup -1.7 ps at SS
+  and +146.3 ps at FF, hold +1.6 ps at SS and -3.4 ps at FF (-11.2 ps in
+  all), for the ECO stage, which started then.
+- ``runs/trials/scan_enable_signoff_paths.tcl`` on this ``6_route.odb``
+  with ``6_route.spef``, one corner a session, as for ``full16_c16``:
+  with a687841's constraints setup +9.8 ps at SS (the test enable of
+  ``u_rx/g_lane[4].u_lane/g_entry[0].u_gate/u_icg_clone_1``) and +146.3
+  ps at FF, hold +58.0 ps at SS and +36.4 ps at FF (both at the SE pin of
+  ``u_tx/g_lane[1].u_lane/index[1]``); with 604643e's no path timed at
+  either corner, setup or hold.
 
 A whole ``make signoff`` of this design takes about nine hours on this
 machine: 51 min to the route stage, 5 h 39 min for it in ``full16_c16``,
