@@ -484,6 +484,11 @@ HOME, started at 22:01, with nothing else running on the machine.
   ps at FF, hold +58.0 ps at SS and +36.4 ps at FF (both at the SE pin of
   ``u_tx/g_lane[1].u_lane/index[1]``); with 604643e's no path timed at
   either corner, setup or hold.
+- The ECO stage's first round changed 12 cells and routed 85 nets again
+  (2,059 s, 0 violations); on its extraction it read setup +7.1 ps at SS
+  and hold +5.2 ps at FF over all paths. The stage was still running, in
+  the steps after that round, when the session ended at 06:01, so whether
+  this layout needs the leaf and trunk mends is not yet known.
 
 A whole ``make signoff`` of this design takes about nine hours on this
 machine: 51 min to the route stage, 5 h 39 min for it in ``full16_c16``,
