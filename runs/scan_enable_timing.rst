@@ -487,7 +487,7 @@ HOME, started at 22:01, with nothing else running on the machine.
 - The ECO stage's first round changed 12 cells and routed 85 nets again
   (2,059 s, 0 violations); on its extraction it read setup +7.1 ps at SS
   and hold +5.2 ps at FF over all paths. The stage was still running, in
-  the steps after that round, when the session ended at 06:01, so whether
+  the steps after that round, when the session ended, so whether
   this layout needs the leaf and trunk mends is not yet known.
 
 A whole ``make signoff`` of this design takes about nine hours on this
