@@ -463,9 +463,8 @@ HOME, started at 22:01, with nothing else running on the machine.
 
 - Synthesis 159 s, grid 127 s, placement 348 s, tree stage 939 s, global
   route 936 s (``full16_c16``: 232, 159, 400, 1,149 and 1,113 s).
-- The global route stage's figures are ``full16_c16``'s: 374 branch nets,
-  no overflow, -54.9 ps at SS before its repair and -8.1 ps (-65.4 ps in
-  all) after it, hold +29.4 ps at SS and +10.3 ps at FF, 285 port buffers.
+- The global route stage read every figure that the section on
+  ``full16_c16`` above gives for it.
 - The trunk passes of the route stage took 34 min (332 violations, 146
   nets left), 78 min (648 violations, 236 nets left; ``full16_c16``: 647)
   and 106 min (3 violations, 1 net left). In the even-level pass the
@@ -473,10 +472,11 @@ HOME, started at 22:01, with nothing else running on the machine.
   each over the whole die for 833 nets among 25,243 fence obstructions.
 - The main detailed route started at 02:24; its iteration 0 left 27,109
   violations (``full16_c16``: 27,088) and iteration 1 2,077.
-- The route stage ended at 04:22 after 20,602 s with 0 violations and 0
-  antenna violations. Its own figures over all paths: setup -1.7 ps at SS
-  and +146.3 ps at FF, hold +1.6 ps at SS and -3.4 ps at FF (-11.2 ps in
-  all), for the ECO stage, which started then.
+- The route stage ended at 04:26 after 20,602 s (its database written at
+  04:22) with 0 violations and 0 antenna violations. Its own figures over
+  all paths: setup -1.7 ps at SS and +146.3 ps at FF, hold +1.6 ps at SS
+  and -3.4 ps at FF (-11.2 ps in all), for the ECO stage, which started
+  then.
 - ``runs/trials/scan_enable_signoff_paths.tcl`` on this ``6_route.odb``
   with ``6_route.spef``, one corner a session, as for ``full16_c16``:
   with a687841's constraints setup +9.8 ps at SS (the test enable of
@@ -490,12 +490,12 @@ HOME, started at 22:01, with nothing else running on the machine.
   the steps after that round, when the session ended, so whether
   this layout needs the leaf and trunk mends is not yet known.
 
-A whole ``make signoff`` of this design takes about nine hours on this
-machine: 51 min to the route stage, 5 h 39 min for it in ``full16_c16``,
-and, from ``full12_c16``'s times scaled by its route stage (9,000 s), about
-1 h 20 min for the ECO, 15 min for the final stage and an hour for the
-sign-off line. A session lasts eight, so the ECO, the final stage and the
-sign-off of this run wait for a session that finds its build folder again;
-the stamps are by content, so the same ``make`` in the clone then resumes
-at the first stage whose database is missing.
-
+A whole ``make signoff`` of this design takes longer than a session's
+eight hours on this machine: this run took 42 min to the route stage,
+5 h 43 min for it, and its ECO stage had run 53 min at 05:19 with only its
+first round done, 7 h 18 min from the start, before the final stage and the
+sign-off line (417 s and 34 min in ``full12_c16``, whose route stage took
+9,000 s). So the ECO, the final stage and the sign-off of this run wait for
+a session that finds its build folder again; the stamps are by content, so
+the same ``make`` in the clone then resumes at the first stage whose
+database is missing.

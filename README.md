@@ -116,9 +116,9 @@ and 32 carriers, run `synth_first`).
   (`runs/scan_enable_timing.rst`). Run `full16_c16` has a routed database
   of them, whose figures the targets table gives. Its build was lost with
   its machine; run `full17_c16` lays the same commit out again. A whole
-  `make signoff` takes about nine hours on this machine, longer than a
-  session, so its ECO, final stage and sign-off wait for a session that
-  finds its build folder again. Into the ring domain it is timed against
+  `make signoff` takes longer than a session on this machine, so the ECO,
+  final stage and sign-off of `full17_c16` wait for a session that finds
+  its build folder again. Into the ring domain it is timed against
   the ring clock, not against the core clock's 452 ps inside budget,
   because a bound counted from the core clock's budget counts from a core
   register's clock arrival. Adding the mean arrival back into the bound
