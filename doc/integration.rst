@@ -28,8 +28,9 @@ traced on it. Figures that rest on the SRAM models are marked as estimates.
 Release 1.0's constraints held ``scan_en`` at 0 in ``func`` and at 1 in
 ``shift``, so its sign-off, its figures and its views time no path from
 ``scan_en``. The constraints from commit 08db264 time it in ``func`` (Port
-budgets). No layout of those constraints has been signed off yet, so the
-layout figures and the views named here are release 1.0's, which do not
+budgets). No layout of those constraints has reached sign-off, so that
+budget is not signed off (``scan_en_timing`` in ``signoff/pending``), and
+the layout figures and the views named here are release 1.0's, which do not
 cover ``scan_en`` (see Open items).
 
 Outline and pins
@@ -289,7 +290,10 @@ and hold are timed against the core clock at those of the core domain, with
 the 452 ps inside budget, and against the ring clock at those of the ring
 domain, with the budget of ``scan_in[15:13]``. Across the clocks each
 pairing keeps a bound of 10 ns, as a crossing. In
-``shift`` it is held at 1. ``scan_mode`` is a static pin: it is held at 0 in
+``shift`` it is held at 1. That budget is not signed off: no layout of the
+constraints that time it has reached sign-off, release 1.0 times none of
+its paths, and the best figures are routed ones, not sign-off's (Open
+items, ``scan_en_timing``). ``scan_mode`` is a static pin: it is held at 0 in
 ``func``, so that the reset bypass is no functional path, and at 1 in
 ``shift``, so no path from it is timed in either mode. The tester must set it
 before the clocks run and hold it.
@@ -568,15 +572,17 @@ These items stand in ``signoff/pending`` or among the README's open items,
 each with the run that measured it. The clock-layer item is also in the
 Balta-FRM rule conformance.
 
-- ``scan_en`` timing: release 1.0 was signed off with ``scan_en`` held
-  constant in both modes, so no check covered its paths to the 18,403 scan
-  flop and clock-gate enable pins. The constraints from commit 08db264 time
-  them in ``func``, and the flow builds the enable's tree for the 452 ps
-  budget (``runs/scan_enable_timing.rst``). No layout of those constraints
-  has reached sign-off yet. On the routed database of run ``full16_c16``,
-  with the route stage's extraction, they read setup +9.9 ps at SS (a clock
-  gate's test enable) and hold +36.7 ps at FF. The ECO, final stage and
-  sign-off of a layout of them are still to run.
+- ``scan_en`` timing (``scan_en_timing``): release 1.0 was signed off with
+  ``scan_en`` held constant in both modes, so no check covered its paths to
+  the 18,403 scan flop and clock-gate enable pins. The constraints from
+  commit 08db264 time them in ``func``, and the flow builds the enable's
+  tree for the 452 ps budget (``runs/scan_enable_timing.rst``). No layout
+  of those constraints has reached sign-off. On the routed database of run
+  ``full17_c16``, with the route stage's extraction, one corner a session,
+  they read setup +9.8 ps at SS (a clock gate's test enable) and +146.3 ps
+  at FF, and hold +58.0 ps at SS and +36.4 ps at FF. The ECO and final
+  stages still change cells and wires, and sign-off extracts on its own, so
+  these figures are not sign-off's.
 
 - Clock wiring above the last buffer level off M6/M7
   (``clock_trunk_layers``): 75.8 of 16,643.1 um (99.54% on M6/M7) in

@@ -337,9 +337,9 @@ register's clock arrival, which the flow's stages read before their
 parasitics and sign-off after them, so the two would not read one bound.
 The enable has a tree of its own, built after placement and again after the
 clock gates are copied: SLVT buffers, up to 16 flops or 8 clock gates on a
-leaf and 4 on each upper level, each upper buffer at the point of its subtree nearest its
-driver, repeaters every 100 um on longer branches, and a subtree of its own
-for the clock gates, which take the enable ahead of their registers' clock.
+leaf and up to 8 buffers (BUFx16f) on each upper level, each upper buffer
+at the point of its subtree nearest its driver, repeaters every 100 um on
+longer branches, and a subtree of its own for the clock gates, which take the enable ahead of their registers' clock.
 
 Resets
 ~~~~~~

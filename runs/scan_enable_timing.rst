@@ -10,10 +10,13 @@ its hold into the ring clock. No check of any mode covered a path from
 ``scan_en``. Release 1.0 (c56edf5, run ``full13_c16``) was signed off so.
 
 This record covers commits ead0310, 1b2dabb, b0e3031, 9609fe2 and 08db264, which
-time the enable and build its tree for the budget, and the starts of run
-``full15_c16``, the ``make signoff`` that lays them out. The machine of the earlier runs had been
-replaced, so nothing of their builds was left, and every figure here comes
-from this session's builds.
+time the enable, 07cf19e and a687841, which build its tree for the budget,
+and runs ``full15_c16`` to ``full18_c16``, each a ``make signoff`` that
+lays them out from an empty build folder. Each run's machine had been
+replaced since the run before, so nothing of the earlier builds was left,
+and every figure here comes from the build of the run that names it. No
+run has reached sign-off; the miss stands in ``signoff/pending`` as
+``scan_en_timing``, with the routed figures of ``full17_c16``.
 
 What the constraints do now
 ---------------------------
@@ -57,7 +60,12 @@ The constraints hold two more ports constant:
   ``func``, which the documents promise.
 
 No other case analysis, false path or disabled arc touches a port. The
-crossings' false hold paths are documented with their bounds.
+crossings' false hold paths are documented with their bounds. Both modes'
+constraints and the flow's scripts were read again at 4751992 for case
+analysis, false and multicycle paths, disabled arcs and delay bounds: the
+only other command of that kind in the flow, in ``flow/scripts/clock_skew.tcl``,
+lifts the case analysis on ``scan_en`` in ``shift`` so that the clock
+gates pass the clock, and holds nothing.
 
 Before and after
 ----------------
@@ -499,3 +507,33 @@ sign-off line (417 s and 34 min in ``full12_c16``, whose route stage took
 a session that finds its build folder again; the stamps are by content, so
 the same ``make`` in the clone then resumes at the first stage whose
 database is missing.
+
+Run full18_c16
+--------------
+
+The machine of ``full17_c16`` was replaced before the next session, and
+nothing of its build was left. Run ``full18_c16`` is ``make signoff
+SIGNOFF_FLAGS=--record`` of 4751992 (the flow of a687841) in a fresh clone
+under ``/var/cache/balta-frm/full18`` with an empty build folder, an empty
+HOME and the locked limits beside it, started at 15:21, with nothing else
+running on the machine (``lscpu``: an Intel Xeon at 2.00 GHz, as for
+``full16_c16``).
+
+- Synthesis 216 s, grid 146 s, placement 389 s, tree stage 1,012 s, global
+  route 884 s.
+- The tree and global route stages printed the figure lines of
+  ``full16_c16``: tree stage setup -53.9 ps at SS (-65,311 ps in all), hold
+  +30.8 ps at SS and +12.8 ps at FF; 374 branch nets on M6/M7, no
+  overflow, -8.1 ps at SS (-65.4 ps in all) after the repair, hold +29.4 ps
+  at SS and +10.3 ps at FF.
+- The route stage started at 16:06.
+
+The RTL, ``flow/config.mk`` and the platform files are the same at 4751992
+as at a6f73d3, the commit of ``full8_c16``, and the synthesis recipe is
+unchanged. Synthesis took 216 s here against 94 s in ``full8_c16``, which
+had a six-thread test beside it then, and the grid 146 s against 78 s:
+2.3 and 1.9 times as long. ``full17_c16``'s route stage took 2.3 times ``full12_c16``'s
+(20,602 s against 9,000 s). So the machines of these runs, rather than the
+enable's tree, may account for most of the longer times; the processors
+of the earlier runs' machines were not recorded, and this was not traced
+further.

@@ -19,11 +19,11 @@ both rows against the east edge, and the lanes' logic along the west edge.
 
 **Status: release 1.0 (commit c56edf5, run `full13_c16`) is not signed
 off. The sign-off command passes, in `make signoff` and in its release
-run, but one requirement stays open:
-trunk clock wiring on M6/M7 is 99.54% against all of it
-(`clock_trunk_layers`, 75.8 um off).** Release 1.0 is built from the best
-routed database, that of run `full13_c16` (`runs/full13_c16.rst`), one
-`make signoff` of c8ed670 (RTL ade1057) in a fresh clone with an empty
+run, but two requirements stay open: trunk clock wiring on M6/M7 is
+99.54% against all of it (`clock_trunk_layers`, 75.8 um off), and
+`scan_en` is timed in no signed-off layout (`scan_en_timing`).** Release
+1.0 is built from the best routed database, that of run `full13_c16`
+(`runs/full13_c16.rst`), one `make signoff` of c8ed670 (RTL ade1057) in a fresh clone with an empty
 HOME. Its stages up to the route were taken by content from run
 `full12_c16`, which built them from an empty build folder, and the ECO,
 final stage, views and sign-off ran again. It gave `SIGNOFF PASS
@@ -46,10 +46,13 @@ test enables, although the specification gives it a 452 ps budget in
 core clock with the 452 ps inside budget at the core domain's scan flops and
 clock gates, and against the ring clock at the ring domain's, as
 `scan_in[15:13]` are: 18,403 enable pins in all, 17,778 flops and 625 gates
-with their copies. The flow builds the enable a tree of its
+with their copies. The flow of a687841 builds the enable a tree of its
 own for that budget (`runs/scan_enable_timing.rst`). No layout of these
-constraints has reached sign-off yet, so the figures below are release
-1.0's and say nothing of `scan_en`.
+constraints has reached sign-off, so release 1.0 (c56edf5, run
+`full13_c16`) stays the last signed-off layout, the miss stands in
+`signoff/pending` as `scan_en_timing` with the routed figures of run
+`full17_c16`, and the other figures below are release 1.0's and say
+nothing of `scan_en`.
 
 The route stage splits the trunk pass by tree-level parity and repairs
 what the two passes leave, and the ECO then mends the trunk nets still off
@@ -83,7 +86,7 @@ and trunk mends is known only once an ECO stage has run on it.
 | ring clock | 20 ns | met in func | `full13_c16` |
 | scan shift | 5 ns | met: setup +741.3 ps at SS, hold +6.4 ps at FF in shift | `full13_c16`, make signoff |
 | port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full13_c16` |
-| `scan_en` to every scan flop and clock gate in `func` | 452 ps inside budget, setup and hold | not signed off: release 1.0 held `scan_en` constant, and no layout of the constraints from 08db264 has reached sign-off. On the routed database of `full16_c16` (a687841) with the route stage's extraction, one corner a session: setup +9.9 ps at SS (a clock gate's test enable) and +146.9 ps at FF, hold +58.3 ps at SS and +36.7 ps at FF; the constraints of release 1.0 time no path there | `runs/scan_enable_timing.rst`, `full16_c16` route stage |
+| `scan_en` to every scan flop and clock gate in `func` | 452 ps inside budget, setup and hold | open (`scan_en_timing`), not signed off: release 1.0, the last signed-off layout, held `scan_en` constant and times none of these paths, and no layout of the constraints from 08db264 has reached sign-off. Best figures, the routed database of `full17_c16` (cb23706, flow a687841) with the route stage's extraction, one corner a session: setup +9.8 ps at SS (a clock gate's test enable) and +146.3 ps at FF, hold +58.0 ps at SS and +36.4 ps at FF | `full17_c16` route stage, `runs/scan_enable_timing.rst` |
 | transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full13_c16`; `tb/carrier_capacity.py` |
 | receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full13_c16`; `tb/carrier_capacity.py` |
 | slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full13_c16` |
@@ -111,25 +114,21 @@ and 32 carriers, run `synth_first`).
 
 ## Open items
 
-- `scan_en` timing (specification, Clocks and modes): the constraints from
-  08db264 time it, and no layout of them has been signed off
-  (`runs/scan_enable_timing.rst`). Run `full16_c16` has a routed database
-  of them, whose figures the targets table gives. Its build was lost with
-  its machine; run `full17_c16` lays the same commit out again. A whole
-  `make signoff` takes longer than a session on this machine, so the ECO,
-  final stage and sign-off of `full17_c16` wait for a session that finds
-  its build folder again. Into the ring domain it is timed against
-  the ring clock, not against the core clock's 452 ps inside budget,
-  because a bound counted from the core clock's budget counts from a core
-  register's clock arrival. Adding the mean arrival back into the bound
-  would make the flow and sign-off read two bounds, since the flow's stages
-  read the constraints before their parasitics (a mean of 274.3 ps against
-  378.5 ps after them, on the tree stage's database of `full15_c16`).
-- The clock gates take `scan_en` ahead of their registers' clock, about
-  120 to 150 ps before the reference register at the tree stage, so their
-  paths have that much less of the 452 ps budget; on the tree stage's
-  database they missed by up to 69.6 ps and the flops by up to 54.3 ps
-  before repair (`runs/scan_enable_timing.rst`).
+- `scan_en` timing (`scan_en_timing`; specification, Clocks and modes):
+  no layout of the constraints that time it has reached sign-off, because
+  a whole `make signoff` takes longer than a session on this machine (run `full17_c16`: 42 min to
+  the route stage, 5 h 43 min in it, and its ECO stage unfinished after
+  53 min), and no build folder has lasted into the next session, so each
+  run has started from an empty build. The best figures, in the targets
+  table, are the routed ones of `full17_c16`, which sign-off has not judged:
+  the ECO and final stages still change cells and wires, and sign-off
+  extracts on its own. Run `full18_c16` lays out 4751992 again
+  (`runs/scan_enable_timing.rst`); the same `make` in its clone resumes at
+  the first stage whose database is missing. The worst routed endpoints are
+  clock gates' test enables: the gates take the enable ahead of their
+  registers' clock (230.1 ps against the reference register's 373.2 ps at
+  the worst gate of `full16_c16`'s global route stage), so their paths have
+  that much less of the 452 ps.
 - Trunk wiring above the last buffer level (`clock_trunk_layers`): 99.54%
   of 16,643.1 um on M6/M7 in `full13_c16` (75.8 um off), after six
   attempts: the stock route with the trunk rule (94.90%), the single
