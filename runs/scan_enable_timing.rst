@@ -526,7 +526,11 @@ running on the machine (``lscpu``: an Intel Xeon at 2.00 GHz, as for
   +30.8 ps at SS and +12.8 ps at FF; 374 branch nets on M6/M7, no
   overflow, -8.1 ps at SS (-65.4 ps in all) after the repair, hold +29.4 ps
   at SS and +10.3 ps at FF.
-- The route stage started at 16:06.
+- The route stage started at 16:06. Its even-level trunk pass took 34 min
+  (332 violations, 146 nets left) and its odd-level pass 74 min (647
+  violations, 236 nets left), as in ``full16_c16``; the repair pass took
+  87 min (3 violations, 1 net left, peak 28.2 GB), and the main detailed
+  route started at 19:22.
 
 The RTL, ``flow/config.mk`` and the platform files are the same at 4751992
 as at a6f73d3, the commit of ``full8_c16``, and the synthesis recipe is
