@@ -578,9 +578,9 @@ Balta-FRM rule conformance.
   commit 08db264 time them in ``func``, and the flow builds the enable's
   tree for the 452 ps budget (``runs/scan_enable_timing.rst``). No layout
   of those constraints has reached sign-off. On the routed database of run
-  ``full17_c16``, with the route stage's extraction, one corner a session,
-  they read setup +9.8 ps at SS (a clock gate's test enable) and +146.3 ps
-  at FF, and hold +58.0 ps at SS and +36.4 ps at FF. The ECO and final
+  ``full18_c16``, with the route stage's extraction, one corner a session,
+  they read setup +9.9 ps at SS (a clock gate's test enable) and +146.9 ps
+  at FF, and hold +58.3 ps at SS and +36.7 ps at FF. The ECO and final
   stages still change cells and wires, and sign-off extracts on its own, so
   these figures are not sign-off's.
 

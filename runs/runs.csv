@@ -56,3 +56,4 @@ full16_c16,ade1057 (flow a687841),global route after repair,-0.0081,-0.065,0.010
 full16_c16,ade1057 (flow a687841),route (all paths; scan_en alone +9.9 ps at SS),-0.0003,-0.0003,-0.0033,,0,
 full17_c16,ade1057 (flow a687841),route (all paths; scan_en alone +9.8 ps at SS),-0.0017,-0.0017,-0.0034,,0,
 full18_c16,ade1057 (flow a687841),global route after repair,-0.0081,-0.065,0.0103,0,,
+full18_c16,ade1057 (flow a687841),route (all paths; scan_en alone +9.9 ps at SS),-0.0003,-0.0003,-0.0033,,0,

@@ -16,7 +16,7 @@ lays them out from an empty build folder. Each run's machine had been
 replaced since the run before, so nothing of the earlier builds was left,
 and every figure here comes from the build of the run that names it. No
 run has reached sign-off; the miss stands in ``signoff/pending`` as
-``scan_en_timing``, with the routed figures of ``full17_c16``.
+``scan_en_timing``, with the routed figures of ``full18_c16``.
 
 What the constraints do now
 ---------------------------
@@ -531,6 +531,19 @@ running on the machine (``lscpu``: an Intel Xeon at 2.00 GHz, as for
   violations, 236 nets left), as in ``full16_c16``; the repair pass took
   87 min (3 violations, 1 net left, peak 28.2 GB), and the main detailed
   route started at 19:22.
+- The route stage ended at 21:23 after 19,048 s (database written at
+  21:19) with 0 violations and 0 antenna violations, and printed the route
+  figure lines of ``full16_c16``: setup -0.3 ps at SS and +146.9 ps at FF,
+  hold +1.1 ps at SS and -3.3 ps at FF (-11.2 ps in all). The ECO stage
+  started then and was running when the session ended.
+- ``runs/trials/scan_enable_signoff_paths.tcl`` on this ``6_route.odb``
+  with ``6_route.spef``, one corner a session: with 4751992's constraints
+  setup +9.9 ps at SS (the test enable of
+  ``u_rx/g_lane[4].u_lane/g_entry[1].u_gate/u_icg_clone_1``) and +146.9
+  ps at FF, hold +58.3 ps at SS and +36.7 ps at FF, the figures of
+  ``full16_c16``; with 604643e's no path timed at either corner, setup or
+  hold. These are the latest routed figures, which ``scan_en_timing``
+  gives.
 
 The RTL, ``flow/config.mk`` and the platform files are the same at 4751992
 as at a6f73d3, the commit of ``full8_c16``, and the synthesis recipe is

@@ -51,7 +51,7 @@ own for that budget (`runs/scan_enable_timing.rst`). No layout of these
 constraints has reached sign-off, so release 1.0 (c56edf5, run
 `full13_c16`) stays the last signed-off layout, the miss stands in
 `signoff/pending` as `scan_en_timing` with the routed figures of run
-`full17_c16`, and the other figures below are release 1.0's and say
+`full18_c16`, and the other figures below are release 1.0's and say
 nothing of `scan_en`.
 
 The route stage splits the trunk pass by tree-level parity and repairs
@@ -86,7 +86,7 @@ and trunk mends is known only once an ECO stage has run on it.
 | ring clock | 20 ns | met in func | `full13_c16` |
 | scan shift | 5 ns | met: setup +741.3 ps at SS, hold +6.4 ps at FF in shift | `full13_c16`, make signoff |
 | port budgets (sample 362 ps, lane 407 ps, ring 10 ns) | as locked | in the SDC of both modes; judged within the slack check, which passes | `full13_c16` |
-| `scan_en` to every scan flop and clock gate in `func` | 452 ps inside budget, setup and hold | open (`scan_en_timing`), not signed off: release 1.0, the last signed-off layout, held `scan_en` constant and times none of these paths, and no layout of the constraints from 08db264 has reached sign-off. Best figures, the routed database of `full17_c16` (cb23706, flow a687841) with the route stage's extraction, one corner a session: setup +9.8 ps at SS (a clock gate's test enable) and +146.3 ps at FF, hold +58.0 ps at SS and +36.4 ps at FF | `full17_c16` route stage, `runs/scan_enable_timing.rst` |
+| `scan_en` to every scan flop and clock gate in `func` | 452 ps inside budget, setup and hold | open (`scan_en_timing`), not signed off: release 1.0, the last signed-off layout, held `scan_en` constant and times none of these paths, and no layout of the constraints from 08db264 has reached sign-off. Best figures, the routed database of `full18_c16` (4751992, flow a687841) with the route stage's extraction, one corner a session: setup +9.9 ps at SS (a clock gate's test enable) and +146.9 ps at FF, hold +58.3 ps at SS and +36.7 ps at FF | `full18_c16` route stage, `runs/scan_enable_timing.rst` |
 | transmit throughput | <= 2.0 cycles per message | 2.000 (bench run `tx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full13_c16`; `tb/carrier_capacity.py` |
 | receive throughput | <= 2.0 cycles per message | 2.000 (bench run `rx_capacity`); 2.000 at 24 and 32 carriers | sign-off bench, `full13_c16`; `tb/carrier_capacity.py` |
 | slot fill at line rate | >= 100% | 100.000 (bench run `workload`) | sign-off bench, `full13_c16` |
@@ -120,11 +120,11 @@ and 32 carriers, run `synth_first`).
   the route stage, 5 h 43 min in it, and its ECO stage unfinished after
   53 min), and no build folder has lasted into the next session, so each
   run has started from an empty build. The best figures, in the targets
-  table, are the routed ones of `full17_c16`, which sign-off has not judged:
+  table, are the routed ones of `full18_c16`, which sign-off has not judged:
   the ECO and final stages still change cells and wires, and sign-off
-  extracts on its own. Run `full18_c16` lays out 4751992 again
-  (`runs/scan_enable_timing.rst`); the same `make` in its clone resumes at
-  the first stage whose database is missing. The worst routed endpoints are
+  extracts on its own. Run `full18_c16` of 4751992 was in its ECO stage
+  at the session's end (`runs/scan_enable_timing.rst`); the same `make` in
+  its clone resumes at the first stage whose database is missing. The worst routed endpoints are
   clock gates' test enables: the gates take the enable ahead of their
   registers' clock (230.1 ps against the reference register's 373.2 ps at
   the worst gate of `full16_c16`'s global route stage), so their paths have
