@@ -124,8 +124,8 @@ and 32 carriers, run `synth_first`).
   the ECO and final stages still change cells and wires, and sign-off
   extracts on its own. Run `full18_c16` of 4751992 was in its ECO stage
   at the session's end (`runs/scan_enable_timing.rst`); the same `make` in
-  its clone resumes at the first stage whose database is missing. The worst routed endpoints are
-  clock gates' test enables: the gates take the enable ahead of their
+  its clone resumes at the first stage whose database is missing. The
+  worst routed endpoints are clock gates' test enables: the gates take the enable ahead of their
   registers' clock (230.1 ps against the reference register's 373.2 ps at
   the worst gate of `full16_c16`'s global route stage), so their paths have
   that much less of the 452 ps.
