@@ -388,7 +388,7 @@ model:
 # The bench, its mutants and its coverage; four cores leave the flow its eight.
 # The own white-box bench follows.
 test:
-	signoff run signoff/balta_frm.toml --only lock,design,bench,mutants,coverage -j 4
+	signoff run signoff/balta_frm.toml --only lock,design,bench,mutants,coverage,faults -j 4
 	$(MAKE) own-inside
 	$(MAKE) own-mutant-proofs
 

@@ -227,7 +227,9 @@ interface. The controller must:
   every capture, since each load clears them
 
 A request is refused, and its flag set, when it comes with ``ring_shift``,
-while another request is pending, or while the core is in reset.
+while another request is pending, or while the core is in reset. A request
+stays pending until the ring has seen the core's answer rise and fall again,
+at least through the fifth edge after its own unless the core enters reset.
 ``ring_update`` and ``ring_capture`` on one edge start the update and refuse
 the capture. Shifting during the wait is a controller error, after which the
 copy may hold either value of each shifted bit.

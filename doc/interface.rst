@@ -533,10 +533,14 @@ either high, the controller holds ``ring_shift``, ``ring_update`` and
   sees the answer, before the wait ends.
 - A request is refused, and its sticky flag set, when it comes with
   ``ring_shift``, while another request is pending, or while the core is in
-  reset. ``ring_update`` and ``ring_capture`` together start the update and
-  refuse the capture. A pending request is dropped when the core enters
-  reset. A refused or dropped capture loads nothing. The status section then
-  reads back as it was shifted in, and ``capture_refused`` or
+  reset. A request is pending from its edge until the ring has seen the
+  core's answer rise and fall again. The answer crosses into the ring domain
+  through a two-flop synchronizer, so a request taken at edge E is still
+  pending at edges E + 1 to E + 5, whatever the clocks' ratio, unless the
+  core enters reset. ``ring_update`` and ``ring_capture`` together start the
+  update and refuse the capture. A pending request is dropped when the core
+  enters reset. A refused or dropped capture loads nothing. The status
+  section then reads back as it was shifted in, and ``capture_refused`` or
   ``core_reset_seen`` reports the refusal or drop in the next load.
 - Shifting during the wait is a controller error: the copy may then take
   either value of any shifted bit.

@@ -101,3 +101,10 @@ workload = "test=workload +ring_ns=20"
 [[fault]]
 patch = "tests/cases/arbiter_pick_weight.patch"
 fails = "bench:run/test=arbitration"
+
+# An update request that falls one ring edge after it rose, before its answer
+# is seen, so that a second request two edges later is taken while the first
+# is pending; only the configuration run's requests inside the handshake see it.
+[[fault]]
+patch = "tests/cases/ring_update_drop_early.patch"
+fails = "bench:run/test=configuration"

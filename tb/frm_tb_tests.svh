@@ -698,6 +698,55 @@
   endtask
 
   // CONFIGURATION
+  // An update request at edge E and a second request at edge E + gap. The
+  // ring sees the core's answer rise at E + 2 at the earliest and fall at
+  // E + 5 at the earliest, so the first request is still pending at every
+  // gap from 1 to 5 and the second is refused.
+  localparam int PENDING_EDGES = 5;
+
+  task automatic request_while_pending(input int gap, input bit second_update);
+    longint first_edge;
+    if (!staged_valid) begin
+      fail("bench: update requested with no image in the chain");
+    end
+    copy_image = staged_image;
+    copy_expected = 1'b1;
+    @(negedge ring_clk);
+    first_edge = ring_edge;
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    ring_edges(gap - 1);
+    ring_update = second_update;
+    ring_capture = !second_update;
+    @(negedge ring_clk);
+    if (ring_edge != first_edge + gap + 1) begin
+      fail("bench: second request edge not where it was placed");
+    end
+    ring_update = 1'b0;
+    ring_capture = 1'b0;
+    ring_edges(RING_WAIT_EDGES);
+  endtask
+
+  // Both kinds of second request at each gap: every first update is copied
+  // once and every second request is refused.
+  task automatic requests_while_pending();
+    status_t status;
+    for (int gap = 1; gap <= PENDING_EDGES; gap++) begin
+      request_while_pending(gap, 1'b1);
+    end
+    for (int gap = 1; gap <= PENDING_EDGES; gap++) begin
+      request_while_pending(gap, 1'b0);
+    end
+    read_status(status);
+    print_status(status, "requests while another is pending");
+    check_status(status, "requests while another is pending");
+    if (!status.update_refused || !status.capture_refused || status.update_count != 2 * PENDING_EDGES + 1) begin
+      fail($sformatf("requests while another is pending: flags %b%b and %0d copies, expected both flags and %0d copies",
+                     status.capture_refused, status.update_refused, status.update_count, 2 * PENDING_EDGES + 1));
+    end
+  endtask
+
   // Loopback at line rate while a new table, weights and headers arrive,
   // with captures while the counters move.
   task automatic test_configuration();
@@ -710,6 +759,7 @@
     end
     start_loopback();
     configure(image);
+    requests_while_pending();
     wait_aligned(2 * FRAME_CYCLES);
     source_first = 0;
     source_span = CARRIERS + 1;

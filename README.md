@@ -227,9 +227,12 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff run signoff/balta_frm.toml --only lock,design,bench,mutants,coverage`,
+It runs `signoff run signoff/balta_frm.toml --only lock,design,bench,mutants,coverage,faults`,
 then the own white-box bench (`make own-inside`) and the mutant proofs
-(`make own-mutant-proofs`, below).
+(`make own-mutant-proofs`, below). The faults check plants each `[[fault]]`
+of the sign-off configuration, two bench faults from `tests/cases/`
+(`tests/cases/README.rst`), in a copy of the project and fails unless the
+named bench run then fails.
 `.ci/run` also takes the flow through placement (`make place`), runs
 `signoff run --early` on the placed database (`make early`) and holds it to
 the floorplan and scan targets (`make check`).
