@@ -729,7 +729,9 @@
   endtask
 
   // Both kinds of second request at each gap: every first update is copied
-  // once and every second request is refused.
+  // once and every second request is refused. The configuration run calls it
+  // after its first update, so the core has then made 2 * PENDING_EDGES + 1
+  // copies since reset.
   task automatic requests_while_pending();
     status_t status;
     for (int gap = 1; gap <= PENDING_EDGES; gap++) begin
