@@ -385,7 +385,8 @@ own-view-cases: $(STAMPS)/views.done
 model:
 	$(MAKE) -C model/murphi
 
-# The bench, its mutants and its coverage; four cores leave the flow its eight.
+# The bench, its mutants, its coverage and the bench faults; four cores leave
+# the flow its eight.
 # The own white-box bench follows.
 test:
 	signoff run signoff/balta_frm.toml --only lock,design,bench,mutants,coverage,faults -j 4

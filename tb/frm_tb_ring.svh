@@ -183,13 +183,18 @@
     return copy_first >= 0 && last >= copy_first - margin && first <= copy_last + margin;
   endfunction
 
-  // Update with an image already in the chain.
-  task automatic send_update();
+  // Sets the model to expect a copy of the chain at the next update edge.
+  function automatic void expect_staged_copy();
     if (!staged_valid) begin
       fail("bench: update requested with no image in the chain");
     end
     copy_image = staged_image;
     copy_expected = 1'b1;
+  endfunction
+
+  // Update with an image already in the chain.
+  task automatic send_update();
+    expect_staged_copy();
     ring_request(1'b1, 1'b0);
   endtask
 

@@ -706,11 +706,7 @@
 
   task automatic request_while_pending(input int gap, input bit second_update);
     longint first_edge;
-    if (!staged_valid) begin
-      fail("bench: update requested with no image in the chain");
-    end
-    copy_image = staged_image;
-    copy_expected = 1'b1;
+    expect_staged_copy();
     @(negedge ring_clk);
     first_edge = ring_edge;
     ring_update = 1'b1;
